@@ -1,0 +1,300 @@
+Ballarat-MLSE cluster specification
+===================================
+
+Ballarat-MLSE is the joint two-lane soft-input sequence detector cluster of the
+800G PAM4 retimer DSP. It takes 6-bit soft samples of two crosstalk-coupled
+lanes, eight symbol pairs per valid cycle, and returns one hard decision pair
+for every pair that entered, in order. The detector is a Viterbi detector whose
+trellis is joint over both lanes. A state is the previous symbol pair, so there
+are 16 states and 256 branches per step.
+
+The cluster is built in ASAP7 as two levels. The top level ``mlse_cluster``
+holds the feed registers, the per-lane deskew, the dealer, the collector, the
+AHB-Lite register slave and the clock, reset and test logic. It instantiates
+``NUM_ENGINES`` copies (planned 8, allowed 6 to 8) of the hardened partition
+``mlse_engine``. Each engine holds a branch-metric unit (BMU), an
+add-compare-select (ACS) array and a traceback unit with its seven SRAMs.
+
+Ports, registers and the outcome of requests that meet on one resource are
+given in the interface specification. This document gives the function, the
+rates, the clocking and the physical plan.
+
+Detection
+---------
+
+Symbols and samples
+~~~~~~~~~~~~~~~~~~~
+
+A PAM4 symbol is a 2-bit value ``d`` from 0 to 3 whose amplitude is
+``2d - 3`` (-3, -1, +1, +3). A sample is a 6-bit two's complement integer
+(-32 to 31). Each sample may also be blank. A blank sample carries no
+information and contributes zero distance.
+
+Channel taps
+~~~~~~~~~~~~
+
+Each lane has three taps, each a 6-bit two's complement integer: main ``m``,
+post-cursor ``p`` and crosstalk ``x``. The level expected on lane a for the
+current symbols ``a`` and ``b`` and the previous symbol ``a'`` of lane a is
+
+.. code-block:: none
+
+   La(a, a', b) = ma * (2a - 3) + pa * (2a' - 3) + xa * (2b - 3)
+   Lb(b, b', a) = mb * (2b - 3) + pb * (2b' - 3) + xb * (2a - 3)
+
+Each lane therefore has 64 levels, and every level lies within -288 to 288.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+A state is the symbol pair of one step, numbered ``s = 4a + b``. The branch
+from state ``(a', b')`` to state ``(a, b)`` has the metric
+
+.. code-block:: none
+
+   da = |ya - La(a, a', b)|        0 if the lane a sample is blank
+   db = |yb - Lb(b, b', a)|        0 if the lane b sample is blank
+   BM = da + db
+
+A distance is at most 320 and a branch metric at most 640.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+Path metrics are 12-bit unsigned values in modulo-4096 arithmetic. Before the
+first step of a window, every state has path metric 0. At each step, the new
+metric of state ``s'`` is the smallest of the 16 candidates
+``(PM[s] + BM(s, s')) mod 4096``, and the survivor pointer of ``s'`` is the
+predecessor ``s`` of that candidate. Candidates are compared in modulo
+arithmetic: ``u`` is less than ``v`` when bit 11 of ``(u - v) mod 4096`` is
+set. Among equal candidates the smallest predecessor index wins.
+
+Because every state reaches every state in one step, the spread of the path
+metrics after any step is at most the largest branch metric, 640. The spread of
+the candidates is then at most 1,280, below the 2,048 at which modulo
+comparison fails, so 12 bits suffice.
+
+Windows
+~~~~~~~
+
+Detection runs on windows of 256 steps that are independent of each other.
+Window-relative step ``t`` runs from 0 to 255. After step 255, the best state is
+the state with the smallest path metric, compared in the same way, with the
+smallest index winning a tie. Traceback starts there:
+
+.. code-block:: none
+
+   s(255) = best state
+   s(t-1) = pointer of state s(t) at step t,    for t = 255 down to 33
+
+The decision for window-relative step ``t``, for ``t`` from 32 to 223, is the
+state ``s(t)``: its upper two bits are the lane a symbol and its lower two bits
+the lane b symbol. Steps 0 to 31 let the path metrics settle and steps 224 to
+255 let the survivors merge. Each window therefore decides 192 steps.
+
+Streams
+-------
+
+The feed is cut into streams. A stream begins with the first beat accepted
+after a core reset, after a flush, or with ``feed_start`` set. It ends at the
+beat before the next ``feed_start``, or when ``feed_valid`` has been low for
+the flush time of 24 consecutive cycles. Deskew delays and tap generations
+never change inside a window, and deskew delays never change inside a stream.
+
+Deskew
+~~~~~~
+
+A stream of ``M`` accepted pairs (``M`` is a multiple of 8) with input samples
+``a[i]`` and ``b[i]`` becomes a deskewed stream of ``L = M + 32`` steps. With
+the lane delays ``Da`` and ``Db`` (0 to 32 symbols each) of the stream, step
+``n`` holds
+
+.. code-block:: none
+
+   lane a: a[n - Da]   if 0 <= n - Da < M, otherwise blank
+   lane b: b[n - Db]   if 0 <= n - Db < M, otherwise blank
+
+Every stream thus ends with 32 or more steps that are blank on at least one
+lane, so no sample is left without a partner and every accepted pair reaches a
+window. The delays are those of the last update word that the core took before
+the stream's first beat was accepted.
+
+Window cutting
+~~~~~~~~~~~~~~
+
+Window ``k`` of a stream covers stream steps ``192k - 32`` to ``192k + 223``
+and decides steps ``192k`` to ``192k + 191``. Steps below 0 and from ``L`` on
+are blank on both lanes. Blank steps give every branch a zero metric, so the
+path metrics of window 0 are still equal at step 0, and the decisions of a
+window that runs past the end of the stream are those of a traceback from the
+best state at its last real step. Window ``k`` exists only when ``192k < L``,
+so a stream has ``ceil(L / 192)`` windows. Where the feed stops inside a
+window, the dealer fills it with blank beats at one beat per cycle. Where a
+window was opened but the stream then ended at or before its step ``192k``,
+the window is cancelled and produces nothing.
+
+Collection
+~~~~~~~~~~
+
+Decisions leave in stream order, eight pairs per ``dec_valid`` cycle. The
+decision pair for input pair ``i`` of a stream is the lane a decision of step
+``i + Da`` and the lane b decision of step ``i + Db``. Exactly ``M`` pairs
+leave for each stream, and ``dec_start`` is set with the first beat of each
+stream's decisions.
+
+Dealing
+~~~~~~~
+
+The dealer numbers the windows it opens from 0 after a core reset, across
+streams, and deals window ``g`` to engine ``g mod N`` and to ACS slot
+``(g div N) mod 2`` of that engine. Because every window costs one slot exactly
+512 cycles, whether it is full or padded, this order always picks the slot that
+frees first. Cancelled windows take their number too.
+
+Engine operation
+----------------
+
+Each engine advances one trellis step per cycle and alternates between its two
+ACS slots, so each slot advances one step every two cycles and a window
+occupies its slot for 512 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - rate
+   * - window buffer
+     - two ``fakeregfile_128x64`` macros, one per lane; a word holds 8 samples
+       (bits 47:0) and their blank flags (bits 55:48); four regions of 32 words
+     - 1 write per beat, 1 read per 8 cycles
+   * - BMU
+     - two level tables (generations) of 64 levels per lane in flops, built
+       from the taps in 64 cycles; 128 distances per step
+     - 1 step per cycle
+   * - ACS array
+     - 256 adders and sixteen 16-way compare-select trees in two pipeline
+       stages, one per slot
+     - 1 step per cycle
+   * - survivor memory
+     - four ``fakeram_256x64``, a ping-pong pair for each slot; one word of
+       16 4-bit pointers per step
+     - 1 write per cycle
+   * - traceback
+     - best-state search, then reads from step 255 down to 33 of the finished
+       window
+     - about 230 cycles per window
+   * - decision memory
+     - one ``fakeram7_256x32``, eight areas of 32 words; 24 words of eight
+       4-bit decisions per window, written in reverse and read forward
+     - 1 write per 8 cycles, 1 read per cycle
+
+A window's ACS starts once its region holds 5 beats, the first beat with a
+decided step, so a window that is later cancelled never reaches the ACS. A slot
+that has no sample for its next step holds its path metrics for that cycle.
+
+The recursion is two register stages. The first holds the best of each group
+of four candidates per state, after the adders and two compare levels. The
+second holds the new path metric after two further compare levels. The two
+slots fill the two stages alternately.
+
+Traceback of a window ends at most about 460 cycles after its ACS ends, even
+when it waits for the other slot's traceback, and the next window of the slot
+takes 512 cycles before the one after it writes the same survivor macro again.
+A survivor macro is therefore never written while traceback still reads it.
+An assertion in the engine checks this.
+
+Tap generations
+---------------
+
+Each engine holds level tables for two tap generations. The dealer tags each
+window with the generation current at its first beat, and the BMU selects the
+table of the window that it serves in each cycle. An update is applied as
+follows:
+
+1. The core captures the new tap and deskew word from the fabric domain.
+2. It waits until no window tagged with the older table is left in any engine
+   or in the collector.
+3. It sends the taps with ``tap_update`` and the free table's index to every
+   engine, and waits until every engine reports ``tap_built``.
+4. The next window opened uses the new table. Its number, counted in windows
+   that are not cancelled since the core reset, is reported as
+   ``UPDATE_WINDOW``.
+
+No window mixes two tap sets, and two slots 256 cycles apart can use different
+sets. The deskew delays of the same word apply from the next stream on.
+
+Rates and latency
+-----------------
+
+The sustained rate is 0.75 N pairs per cycle for a continuous stream, 6.0 at
+N = 8 and 4.5 at N = 6. Each stream costs ``ceil((M + 32) / 192)`` windows, so
+the rate for streams of ``M`` pairs is ``N * M / (256 * ceil((M + 32) / 192))``.
+It reaches 5.9 pairs per cycle only for streams of at least about 11,000 pairs,
+and the equalizer's block length decides whether ``feed_start`` at every block
+is affordable.
+
+The pair that waits longest is the one whose later lane decision is the first
+decided step of a window. Counted from acceptance at the feed register, it
+waits for the rest of its window to arrive, the ACS to finish the window
+(about 510 cycles after the window opens at full rate), traceback (about 230
+cycles), collection and the pipelines (about 60 cycles), and up to 32 symbols
+of deskew. At or below the rated load this is about 850 cycles, against the
+limit of 1,200.
+
+When the feed is slow, the window's last beat arrives 31 beat gaps after the
+pair's beat. A gap of up to 24 cycles is allowed before a flush, which gives
+744 cycles, and about 340 cycles follow the last beat, for about 1,090 in all.
+This is why the flush time is 24 cycles. An offered load above 0.75 N pairs per
+cycle is contention, under which a window can wait up to 512 cycles for its
+slot and the bound does not hold.
+
+Clocks and resets
+-----------------
+
+``clk`` (900 MHz) clocks the whole datapath, every engine included. ``fclk``
+(400 MHz) clocks only the AHB-Lite slave and its registers and is asynchronous
+to ``clk``. Tap and deskew settings cross from ``fclk`` to ``clk`` as one word
+with a four-phase request and acknowledge handshake through two-flop
+synchronizers. The held word has no reset and is loaded only while request and
+acknowledge are both low, so a fabric reset during a transfer clears only the
+request. Core status crosses the other way in the same manner, and a
+synchronized core-in-reset flag is readable, so no AHB transfer waits on the
+core domain.
+
+Every register uses a synchronous reset from its domain's reset synchronizer.
+The synchronizers assert asynchronously and release synchronously, and they are
+the only flops without scan. Each engine has its own synchronizer on its
+``rst_n`` pin, driven from the ``rst_n`` port, so the engines leave reset
+within one cycle of the top. The behaviour of each reset alone, with its
+minimum length, is given in the interface specification.
+
+Test
+----
+
+Every flop except the reset synchronizers is a scan flop, and no chain mixes
+``clk`` and ``fclk``. Each engine has four chains, declared as ports in its
+RTL. The top takes them straight to its own ``scan_in`` and ``scan_out`` ports
+and adds four ``clk`` chains and one ``fclk`` chain of its own, so
+``K = 4 N + 5`` and no chain exceeds 1,500 flops. Clock gates are the kit's
+ICG behind a wrapper, with the test enable on ``scan_en``. In ``shift`` mode
+both clocks run at 100 MHz with ``scan_en`` at 1, and in ``func`` it is 0.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances planned
+     - cell ceiling in sign-off
+   * - ``mlse_engine``
+     - 30,000 each
+     - 60,000
+   * - ``mlse_cluster`` own logic
+     - 13,000
+     - 26,000
+   * - whole cluster
+     - 253,000 and 56 SRAMs
+     -
