@@ -114,9 +114,11 @@ the lane delays ``Da`` and ``Db`` (0 to 32 symbols each) of the stream, step
    lane a: a[n - Da]   if 0 <= n - Da < M, otherwise blank
    lane b: b[n - Db]   if 0 <= n - Db < M, otherwise blank
 
-Every stream thus ends with 32 or more steps that are blank on at least one
-lane, so no sample is left without a partner and every accepted pair reaches a
-window. The delays are those of the last update word that the core took before
+Because the stream runs 32 steps past the last input pair, both samples of
+every accepted pair lie inside it, so no sample is left without a partner and
+every accepted pair reaches a window. A window whose decided steps all lie past
+``M + max(Da, Db)`` still exists and is read, and the collector drops its
+decisions. The delays are those of the last update word that the core took before
 the stream's first beat was accepted.
 
 Window cutting
@@ -230,9 +232,12 @@ Rates and latency
 The sustained rate is 0.75 N pairs per cycle for a continuous stream, 6.0 at
 N = 8 and 4.5 at N = 6. Each stream costs ``ceil((M + 32) / 192)`` windows, so
 the rate for streams of ``M`` pairs is ``N * M / (256 * ceil((M + 32) / 192))``.
-It reaches 5.9 pairs per cycle only for streams of at least about 11,000 pairs,
-and the equalizer's block length decides whether ``feed_start`` at every block
-is affordable.
+Streams of ``192k - 32`` pairs fill their windows exactly and run at
+``6 - 1/k`` pairs per cycle at N = 8, so 5.9 is reached from 1,888 pairs at
+those lengths and for every length from about 12,700 pairs. The equalizer's
+block length therefore decides whether ``feed_start`` at every block is
+affordable. The latency bound below assumes an offered load within the rate of
+the stream length in use.
 
 The pair that waits longest is the one whose later lane decision is the first
 decided step of a window. Counted from acceptance at the feed register, it
