@@ -42,7 +42,11 @@ current symbols ``a`` and ``b`` and the previous symbol ``a'`` of lane a is
    La(a, a', b) = ma * (2a - 3) + pa * (2a' - 3) + xa * (2b - 3)
    Lb(b, b', a) = mb * (2b - 3) + pb * (2b' - 3) + xb * (2a - 3)
 
-Each lane therefore has 64 levels, and every level lies within -288 to 288.
+The sum is saturated to -64 to 63 before use. Each lane therefore has 64
+levels of 7 bits. A sample never leaves -32 to 31, so a level beyond the limit
+belongs to a branch that is at least 32 away from every sample, and saturating
+it keeps the level tables, distances and path metrics narrow (the unsaturated
+sum reaches 288).
 
 Branch metrics
 ~~~~~~~~~~~~~~
@@ -56,23 +60,23 @@ from state ``(a', b')`` to state ``(a, b)`` has the metric
    db = |yb - Lb(b, b', a)|        0 if the lane b sample is blank
    BM = da + db
 
-A distance is at most 320 and a branch metric at most 640.
+A distance is at most 95 and a branch metric at most 190.
 
 Add-compare-select
 ~~~~~~~~~~~~~~~~~~
 
-Path metrics are 12-bit unsigned values in modulo-4096 arithmetic. Before the
+Path metrics are 10-bit unsigned values in modulo-1024 arithmetic. Before the
 first step of a window, every state has path metric 0. At each step, the new
 metric of state ``s'`` is the smallest of the 16 candidates
-``(PM[s] + BM(s, s')) mod 4096``, and the survivor pointer of ``s'`` is the
+``(PM[s] + BM(s, s')) mod 1024``, and the survivor pointer of ``s'`` is the
 predecessor ``s`` of that candidate. Candidates are compared in modulo
-arithmetic: ``u`` is less than ``v`` when bit 11 of ``(u - v) mod 4096`` is
-set. Among equal candidates the smallest predecessor index wins.
+arithmetic: ``u`` is less than ``v`` when bit 9 of ``(u - v) mod 1024`` is set.
+Among equal candidates the smallest predecessor index wins.
 
 Because every state reaches every state in one step, the spread of the path
-metrics after any step is at most the largest branch metric, 640. The spread of
-the candidates is then at most 1,280, below the 2,048 at which modulo
-comparison fails, so 12 bits suffice.
+metrics after any step is at most the largest branch metric, 190. The spread of
+the candidates is then at most 380, below the 512 at which modulo comparison
+fails, so 10 bits suffice.
 
 Windows
 ~~~~~~~

@@ -4,8 +4,10 @@ STATES = 16
 SYMBOLS = 4
 SAMPLE_BITS = 6
 TAP_BITS = 6
-METRIC_MODULUS = 4096
-METRIC_SIGN_BIT = 11
+METRIC_MODULUS = 1024
+METRIC_SIGN_BIT = 9
+LEVEL_MIN = -64
+LEVEL_MAX = 63
 
 WINDOW_STEPS = 256
 SETTLE_STEPS = 32
@@ -56,12 +58,16 @@ def amplitude(symbol):
     return 2 * symbol - 3
 
 
+def saturate(level):
+    return min(max(level, LEVEL_MIN), LEVEL_MAX)
+
+
 def level_a(taps, a, a_previous, b):
-    return taps.main_a * amplitude(a) + taps.post_a * amplitude(a_previous) + taps.xtalk_a * amplitude(b)
+    return saturate(taps.main_a * amplitude(a) + taps.post_a * amplitude(a_previous) + taps.xtalk_a * amplitude(b))
 
 
 def level_b(taps, b, b_previous, a):
-    return taps.main_b * amplitude(b) + taps.post_b * amplitude(b_previous) + taps.xtalk_b * amplitude(a)
+    return saturate(taps.main_b * amplitude(b) + taps.post_b * amplitude(b_previous) + taps.xtalk_b * amplitude(a))
 
 
 def distance(sample, level):

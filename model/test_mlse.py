@@ -42,9 +42,12 @@ class LevelTest(unittest.TestCase):
 
     def test_level_range(self):
         low = mlse.Taps(-32, -32, -32, -32, -32, -32)
-        self.assertEqual(mlse.level_a(low, 0, 0, 0), 288)
-        self.assertEqual(mlse.level_a(low, 3, 3, 3), -288)
-        self.assertEqual(mlse.level_b(low, 0, 0, 0), 288)
+        self.assertEqual(mlse.level_a(low, 0, 0, 0), 63)
+        self.assertEqual(mlse.level_a(low, 3, 3, 3), -64)
+        self.assertEqual(mlse.level_b(low, 0, 0, 0), 63)
+        self.assertEqual(mlse.level_a(low, 1, 1, 2), 32)
+        self.assertEqual(mlse.level_a(mlse.Taps(21, 0, 0, 0, 0, 0), 3, 0, 0), 63)
+        self.assertEqual(mlse.level_a(mlse.Taps(22, 0, 0, 0, 0, 0), 0, 0, 0), -64)
 
     def test_tap_packing(self):
         taps = mlse.Taps(10, 3, -2, 9, -3, 2)
@@ -63,8 +66,8 @@ class DistanceTest(unittest.TestCase):
 
     def test_distance(self):
         self.assertEqual(mlse.distance(5, -6), 11)
-        self.assertEqual(mlse.distance(-32, 288), 320)
-        self.assertEqual(mlse.distance(None, 288), 0)
+        self.assertEqual(mlse.distance(-32, 63), 95)
+        self.assertEqual(mlse.distance(None, 63), 0)
 
     def test_branch_metric(self):
         taps = WORKLOAD_TAPS
@@ -78,7 +81,7 @@ class DistanceTest(unittest.TestCase):
 
     def test_largest_branch_metric(self):
         low = mlse.Taps(-32, -32, -32, -32, -32, -32)
-        self.assertEqual(mlse.branch_metric(low, -32, -32, 0, 0), 640)
+        self.assertEqual(mlse.branch_metric(low, -32, -32, 0, 0), 190)
 
 
 class CompareTest(unittest.TestCase):
@@ -87,10 +90,10 @@ class CompareTest(unittest.TestCase):
         self.assertTrue(mlse.less(10, 20))
         self.assertFalse(mlse.less(20, 10))
         self.assertFalse(mlse.less(20, 20))
-        self.assertTrue(mlse.less(4090, 5))
-        self.assertFalse(mlse.less(5, 4090))
-        self.assertTrue(mlse.less(0, 2047))
-        self.assertFalse(mlse.less(2047, 0))
+        self.assertTrue(mlse.less(1018, 5))
+        self.assertFalse(mlse.less(5, 1018))
+        self.assertTrue(mlse.less(0, 511))
+        self.assertFalse(mlse.less(511, 0))
 
     def test_tie_takes_lowest_index(self):
         self.assertEqual(mlse.select([7, 3, 3, 9] + [50] * 12), 1)
@@ -101,7 +104,7 @@ class CompareTest(unittest.TestCase):
         self.assertEqual(mlse.select([4] * 16), 0)
 
     def test_select_across_wrap(self):
-        values = [4095, 2, 4094] + [10] * 13
+        values = [1023, 2, 1022] + [10] * 13
         self.assertEqual(mlse.select(values), 2)
 
 
@@ -121,22 +124,22 @@ class AcsTest(unittest.TestCase):
         self.assertEqual(pointers, [0] * 16)
 
     def test_one_step_with_wrap(self):
-        # main taps only: da = 34, 18, 2, 14 and db = 4, 12, 28, 44, state 0 (4090) is best
-        metrics = [(4090 + 3 * s) % 4096 for s in range(16)]
+        # main taps only: da = 34, 18, 2, 14 and db = 4, 12, 28, 44, state 0 (1018) is best
+        metrics = [(1018 + 3 * s) % 1024 for s in range(16)]
         new_metrics, pointers = mlse.acs_step(metrics, mlse.RESET_TAPS, 10, -20)
         self.assertEqual(pointers, [0] * 16)
         self.assertEqual(new_metrics[8], 0)
         self.assertEqual(new_metrics[3], 72)
-        self.assertEqual(new_metrics[10], (4090 + 2 + 28) % 4096)
+        self.assertEqual(new_metrics[10], (1018 + 2 + 28) % 1024)
 
     def test_one_state_by_hand(self):
         # state 9 (a = 2, b = 1), samples 7 and -12: the branch metrics by predecessor are
         # 18 12 6 8 / 16 10 4 6 / 22 16 10 12 / 28 22 16 18
-        metrics = [20, 9, 7, 0, 3, 4, 8, 2, 4090, 4093, 1, 0, 5, 5, 5, 5]
+        metrics = [20, 9, 7, 0, 3, 4, 8, 2, 1018, 1021, 1, 0, 5, 5, 5, 5]
         new_metrics, pointers = mlse.acs_step(metrics, WORKLOAD_TAPS, 7, -12)
         self.assertEqual((new_metrics[9], pointers[9]), (8, 3))
 
-        metrics[9] = 4085
+        metrics[9] = 1013
         new_metrics, pointers = mlse.acs_step(metrics, WORKLOAD_TAPS, 7, -12)
         self.assertEqual((new_metrics[9], pointers[9]), (5, 9))
 
