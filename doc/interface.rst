@@ -374,6 +374,10 @@ The top keeps a credit of four buffer regions for each engine, returned by
 the collector has read a window's 24 words or by a cancel. It opens a window
 only with both.
 
+The engine assigns buffer regions and releases them, with ``win_free``, in the
+order in which windows were committed, so a cancelled window's region is the
+next one used and the credit count always matches a free region.
+
 The engine answers requests with the words of its windows that were not
 cancelled, in the order opened, 24 words a window, and serves a window's words
 only once its traceback has ended. The top keeps at most eight requests
