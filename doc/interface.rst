@@ -264,7 +264,7 @@ keep their values, AHB transfers continue with no wait state, and
 
 After release, the core requests a reload. The fabric sends ``TAP_A``,
 ``TAP_B`` and ``DESKEW`` as an update, the engines build table 0, and
-``feed_ready`` rises, at most 120 ``clk`` cycles and 8 ``fclk`` cycles after
+``feed_ready`` rises, at most 130 ``clk`` cycles plus 16 ``fclk`` cycles after
 ``rst_n`` rises while the fabric is out of reset. ``GENERATION`` is then 1 and
 ``UPDATE_WINDOW`` 0. The first stream after release starts at window 0.
 
@@ -273,8 +273,9 @@ Fabric reset alone
 
 ``hreadyout`` falls asynchronously with ``frst_n`` and stays low until the
 reset ends, so no transfer completes in reset. The registers return to their
-reset values. A transfer whose address phase was on the bus during the reset
-completes in the first cycle after the reset ends. A write whose data phase the
+reset values. A transfer whose address phase was held on the bus through the
+reset is taken in the first cycle after the reset ends and completes in the
+next. A write whose data phase the
 reset cut may or may not have taken effect before the reset values were set.
 
 The datapath is not affected. An update in transfer is cleared on the fabric

@@ -1,0 +1,58 @@
+module mlse_update_send (
+  input  logic        fclk,
+  input  logic        reset,
+  input  logic        update_request,
+  input  logic [17:0] tap_a,
+  input  logic [17:0] tap_b,
+  input  logic [11:0] deskew,
+  input  logic        need_taps,
+  input  logic        ack,
+  output logic        req,
+  output logic [47:0] word,
+  output logic        update_busy
+);
+
+  logic need_taps_sync;
+  logic ack_sync;
+  logic pending;
+  logic start;
+
+  mlse_sync #(
+    .WIDTH(2)
+  ) u_sync (
+    .clk   (fclk),
+    .reset (reset),
+    .d     ({need_taps, ack}),
+    .q     ({need_taps_sync, ack_sync})
+  );
+
+  assign start = !req && !ack_sync && (pending || need_taps_sync);
+
+  always_ff @(posedge fclk) begin
+    if (reset) begin
+      req     <= 1'b0;
+      pending <= 1'b0;
+    end else begin
+      if (start) begin
+        req <= 1'b1;
+      end else if (req && ack_sync) begin
+        req <= 1'b0;
+      end
+      if (update_request) begin
+        pending <= 1'b1;
+      end else if (start) begin
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  // the word has no reset and changes only while req and ack are both low
+  always_ff @(posedge fclk) begin
+    if (start) begin
+      word <= {deskew, tap_b, tap_a};
+    end
+  end
+
+  assign update_busy = pending | (req & ~ack_sync);
+
+endmodule
