@@ -1,0 +1,154 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.NOTPARALLEL:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export QT_QPA_PLATFORM := offscreen
+THREADS ?= 6
+YOSYS := yosys -q
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+ENGINE := build/mlse_engine
+CLUSTER := build/mlse_cluster
+CHECK := build/flow
+
+COMMON_RTL := rtl/mlse_reset_sync.sv rtl/mlse_clock_gate.sv
+ENGINE_RTL := rtl/mlse_engine.sv rtl/mlse_window_control.sv rtl/mlse_window_ram.sv \
+  rtl/mlse_slot_control.sv rtl/mlse_level_table.sv rtl/mlse_bmu.sv rtl/mlse_acs.sv \
+  rtl/mlse_best_state.sv rtl/mlse_survivor_ram.sv rtl/mlse_traceback.sv \
+  rtl/mlse_decision_ram.sv rtl/mlse_result_port.sv $(COMMON_RTL)
+CLUSTER_RTL := rtl/mlse_cluster.sv rtl/mlse_feed.sv rtl/mlse_deskew.sv rtl/mlse_dealer.sv \
+  rtl/mlse_spine.sv rtl/mlse_collector.sv rtl/mlse_fifo.sv rtl/mlse_ahb_regs.sv \
+  rtl/mlse_update_send.sv rtl/mlse_update_receive.sv rtl/mlse_status_send.sv \
+  rtl/mlse_status_receive.sv rtl/mlse_tap_control.sv rtl/mlse_sync.sv $(COMMON_RTL)
+
+CORNERS := SS TT FF
+ENGINE_VIEWS := $(ENGINE)/views/mlse_engine
+FLOW_COMMON := flow/platform.tcl flow/load.tcl
+
+.PHONY: engine-synth engine-floorplan engine-gpl engine-place engine-views \
+  top-synth top-floorplan top-place check-floorplan check-floorplan-bad FORCE
+
+engine-synth: $(ENGINE)/1_synth.v
+engine-floorplan: $(ENGINE)/2_floorplan.odb
+engine-gpl: $(ENGINE)/3_gpl.odb
+engine-place: $(ENGINE)/3_place.odb
+engine-views: $(foreach corner,$(CORNERS),$(ENGINE_VIEWS)_$(corner).lib) $(ENGINE_VIEWS).lef
+top-synth: $(CLUSTER)/1_synth.v
+top-floorplan: $(CLUSTER)/2_floorplan.odb
+top-place: $(CLUSTER)/3_place.odb
+
+# a stage's hash file changes only when the content of its inputs does, so the
+# stage behind it is rerun on content and never on dates alone.
+define hash
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run,LEVEL,LOG,COMMAND): the log goes to LEVEL/logs, its tail to the terminal on failure
+define run
+@mkdir -p $(1)/logs $(1)/reports
+@echo "$(2): $(1)/logs/$(2).log"
+@start=$$(date +%s); ( $(3) ) > $(1)/logs/$(2).log 2>&1 || { tail -n 30 $(1)/logs/$(2).log; exit 1; }; \
+  echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(1)/reports/runtime.txt
+endef
+
+# engine
+$(ENGINE)/synth.hash: $(ENGINE_RTL) flow/synth.tcl flow/platform.tcl flow/mlse_engine.tcl \
+  flow/clock_gate_map.v flow/abc.script FORCE
+	$(hash)
+
+$(ENGINE)/1_synth.v: $(ENGINE)/synth.hash
+	$(call run,$(ENGINE),1_synth,DESIGN=mlse_engine BUILD=$(ENGINE) RTL="$(ENGINE_RTL)" \
+	  BLOCKS= BLOCK_LIBS= $(YOSYS) -c flow/synth.tcl)
+
+$(ENGINE)/floorplan.hash: $(ENGINE)/1_synth.v flow/floorplan_engine.tcl flow/mlse_engine.tcl \
+  constraints/mlse_engine.func.sdc $(FLOW_COMMON) FORCE
+	$(hash)
+
+$(ENGINE)/2_floorplan.odb: $(ENGINE)/floorplan.hash
+	$(call run,$(ENGINE),2_floorplan,DESIGN=mlse_engine BUILD=$(ENGINE) \
+	  $(OPENROAD) flow/floorplan_engine.tcl)
+
+$(ENGINE)/gpl.hash: $(ENGINE)/2_floorplan.odb flow/global_place.tcl flow/mlse_engine.tcl \
+  constraints/mlse_engine.func.sdc $(FLOW_COMMON) FORCE
+	$(hash)
+
+$(ENGINE)/3_gpl.odb: $(ENGINE)/gpl.hash
+	$(call run,$(ENGINE),3_gpl,DESIGN=mlse_engine BUILD=$(ENGINE) $(OPENROAD) flow/global_place.tcl)
+
+$(ENGINE)/place.hash: $(ENGINE)/3_gpl.odb flow/place.tcl flow/mlse_engine.tcl \
+  constraints/mlse_engine.func.sdc $(FLOW_COMMON) FORCE
+	$(hash)
+
+$(ENGINE)/3_place.odb: $(ENGINE)/place.hash
+	$(call run,$(ENGINE),3_place,DESIGN=mlse_engine BUILD=$(ENGINE) $(OPENROAD) flow/place.tcl)
+
+$(ENGINE)/views.hash: $(ENGINE)/3_place.odb flow/views.tcl constraints/mlse_engine.func.sdc \
+  $(FLOW_COMMON) FORCE
+	$(hash)
+
+# one corner per session, so that no view takes another corner's clock-to-output
+$(ENGINE_VIEWS)_%.lib: $(ENGINE)/views.hash
+	$(call run,$(ENGINE),4_views_$*,DESIGN=mlse_engine BUILD=$(ENGINE) CORNER=$* \
+	  $(OPENROAD) flow/views.tcl)
+
+$(ENGINE_VIEWS).lef: $(ENGINE_VIEWS)_SS.lib
+	@test -s $@
+
+# top
+CLUSTER_BLOCKS := BLOCKS=mlse_engine BLOCK_VIEWS=$(ENGINE_VIEWS)
+
+$(CLUSTER)/synth.hash: $(CLUSTER_RTL) $(ENGINE_VIEWS)_SS.lib flow/synth.tcl flow/platform.tcl \
+  flow/mlse_cluster.tcl flow/clock_gate_map.v flow/abc.script FORCE
+	$(hash)
+
+$(CLUSTER)/1_synth.v: $(CLUSTER)/synth.hash
+	$(call run,$(CLUSTER),1_synth,DESIGN=mlse_cluster BUILD=$(CLUSTER) RTL="$(CLUSTER_RTL)" \
+	  $(CLUSTER_BLOCKS) BLOCK_LIBS=$(ENGINE_VIEWS)_SS.lib $(YOSYS) -c flow/synth.tcl)
+
+$(CLUSTER)/floorplan.hash: $(CLUSTER)/1_synth.v flow/floorplan_cluster.tcl flow/mlse_cluster.tcl \
+  constraints/mlse_cluster.func.sdc $(FLOW_COMMON) $(foreach corner,$(CORNERS),$(ENGINE_VIEWS)_$(corner).lib) \
+  $(ENGINE_VIEWS).lef FORCE
+	$(hash)
+
+$(CLUSTER)/2_floorplan.odb: $(CLUSTER)/floorplan.hash
+	$(call run,$(CLUSTER),2_floorplan,DESIGN=mlse_cluster BUILD=$(CLUSTER) $(CLUSTER_BLOCKS) \
+	  $(OPENROAD) flow/floorplan_cluster.tcl)
+
+$(CLUSTER)/gpl.hash: $(CLUSTER)/2_floorplan.odb flow/global_place.tcl flow/mlse_cluster.tcl \
+  constraints/mlse_cluster.func.sdc $(FLOW_COMMON) FORCE
+	$(hash)
+
+$(CLUSTER)/3_gpl.odb: $(CLUSTER)/gpl.hash
+	$(call run,$(CLUSTER),3_gpl,DESIGN=mlse_cluster BUILD=$(CLUSTER) $(CLUSTER_BLOCKS) \
+	  $(OPENROAD) flow/global_place.tcl)
+
+$(CLUSTER)/place.hash: $(CLUSTER)/3_gpl.odb flow/place.tcl flow/mlse_cluster.tcl \
+  constraints/mlse_cluster.func.sdc $(FLOW_COMMON) FORCE
+	$(hash)
+
+$(CLUSTER)/3_place.odb: $(CLUSTER)/place.hash
+	$(call run,$(CLUSTER),3_place,DESIGN=mlse_cluster BUILD=$(CLUSTER) $(CLUSTER_BLOCKS) \
+	  $(OPENROAD) flow/place.tcl)
+
+# floorplan and scan targets of the placed engine
+check-floorplan: $(ENGINE)/3_place.odb
+	$(call run,$(CHECK),check_floorplan,DESIGN=mlse_engine LAYOUT=$(ENGINE)/3_place.odb \
+	  $(OPENROAD) flow/check_floorplan.tcl)
+	@grep -E "^(PASS|FAIL)" $(CHECK)/logs/check_floorplan.log
+
+# the same check on a copy of the placed engine's DEF with one survivor macro
+# turned to R180 must fail on that macro's orientation
+check-floorplan-bad: $(ENGINE)/3_place.odb
+	@mkdir -p $(CHECK)/logs
+	@awk '!done && / fakeram_256x64 / && /\) (N|FN) ;/ { sub(/\) (N|FN) ;/, ") S ;"); done = 1; print "turned:", $$2 > "/dev/stderr" } { print }' \
+	  $(ENGINE)/3_place.def > $(CHECK)/turned_macro.def
+	@if DESIGN=mlse_engine LAYOUT=$(CHECK)/turned_macro.def $(OPENROAD) flow/check_floorplan.tcl \
+	  > $(CHECK)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a turned macro"; exit 1; fi
+	@grep -E "^(FAIL|fault)" $(CHECK)/logs/check_floorplan_bad.log
+	@grep -q "orientation" $(CHECK)/logs/check_floorplan_bad.log
+	@echo "check_floorplan failed on the turned macro, as intended"

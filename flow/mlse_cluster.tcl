@@ -1,0 +1,56 @@
+# synthesis
+set keep_modules {
+  mlse_feed mlse_deskew mlse_dealer mlse_spine mlse_collector mlse_ahb_regs mlse_tap_control
+}
+set synth_flavours {LVT}
+
+# corners and flavours for placement and repair; RVT carries the ports' driving cell
+set flavours {LVT SLVT RVT}
+set slvt_share_max 0.32
+
+# floorplan: two rows of engines about a spine, every engine port edge facing it
+set engine_gap 10.0
+set spine_height 12.0
+set engine_margin 5.0
+set core_margin 1.08
+set engine_x_grid 0.432
+
+# engine e stands in column e mod (N/2); the north row is R0, the south row MX
+set row_orient {north R0 south MX}
+
+# ports by edge, listed west to east or south to north
+set pin_edges {
+  west {
+    {clk rst_n scan_en scan_in scan_out}
+    {feed_valid feed_ready feed_start feed_lane_a feed_lane_b}
+  }
+  east {
+    {dec_valid dec_start dec_lane_a dec_lane_b}
+  }
+  south {
+    {fclk frst_n}
+    {hsel haddr htrans hwrite hsize hburst hprot hwdata hready hreadyout hrdata hresp}
+  }
+}
+set edge_layers {west {M4 M6} east {M4 M6} south {M3 M5}}
+set pin_pitch 0.108
+set pin_group_gap 0.432
+
+# the AHB-Lite pins enter through the channel between the second and third south
+# engines: 88 pins at 0.108 um with alternating layers span 9.8 um of its 10 um
+set south_channel 1
+
+set tap_distance 25
+set routing_layers {signal M2-M7 clock M4-M7}
+set top_layer M7
+set async_inputs {rst_n frst_n}
+
+
+# the grid above the engines is later work, so only the engine grid is checked
+set power_grid 0
+
+# placement
+set place_density 0.55
+set setup_margin 0
+set repair_tns 20
+set image_resolution 1.0

@@ -1,0 +1,26 @@
+source flow/load.tcl
+
+load_stage 3_gpl.odb
+estimate_parasitics -placement
+
+# electrical repair, legalization, then setup repair at SS
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+check_supplies
+estimate_parasitics -placement
+
+# reports
+write_timing_reports place
+write_area_report place
+save_image -resolution $image_resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/reports/place.png
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
+write_verilog $build/3_place.v
