@@ -152,3 +152,14 @@ check-floorplan-bad: $(ENGINE)/3_place.odb
 	@grep -E "^(FAIL|fault)" $(CHECK)/logs/check_floorplan_bad.log
 	@grep -q "orientation" $(CHECK)/logs/check_floorplan_bad.log
 	@echo "check_floorplan failed on the turned macro, as intended"
+
+# the committed cases equal what the model writes now
+.PHONY: check-cases cases
+cases:
+	python3 model/make_cases.py
+
+check-cases:
+	@rm -rf build/cases
+	python3 model/make_cases.py --out build/cases > /dev/null
+	diff -r tests/cases build/cases
+	@echo "cases are current"

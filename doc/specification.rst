@@ -11,7 +11,8 @@ are 16 states and 256 branches per step.
 The cluster is built in ASAP7 as two levels. The top level ``mlse_cluster``
 holds the feed registers, the per-lane deskew, the dealer, the collector, the
 AHB-Lite register slave and the clock, reset and test logic. It instantiates
-``NUM_ENGINES`` copies (planned 8, allowed 6 to 8) of the hardened partition
+``NUM_ENGINES`` copies (6, set from the first placement within the allowed
+6 to 8) of the hardened partition
 ``mlse_engine``. Each engine holds a branch-metric unit (BMU), an
 add-compare-select (ACS) array and a traceback unit with its seven SRAMs.
 
@@ -307,3 +308,8 @@ Size
    * - whole cluster
      - 253,000 and 56 SRAMs
      -
+
+The engine places at about 62,000 instances, twice the estimate, because the
+ACS array alone holds 320 adders and 240 compare-selects. Six engines bring the
+placed cluster nearest 253,000 instances, so ``NUM_ENGINES`` is 6, with 42
+SRAMs and a sustained 4.5 pairs per cycle.

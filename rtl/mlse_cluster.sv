@@ -1,5 +1,5 @@
 module mlse_cluster #(
-  parameter int NUM_ENGINES = 8
+  parameter int NUM_ENGINES = 6
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

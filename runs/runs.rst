@@ -1,0 +1,54 @@
+Runs
+====
+
+Figures at the SS corner for setup and FF for hold, with ideal clocks and no
+extracted parasitics, so routing overflow and DRC counts do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+   * - 01_engine_first_placement
+     - engine
+     - placement
+     - -110.3
+     - -71,358
+     - -16.5
+     - not routed
+     - not routed
+     - core 134.68 x 216.00 um, 100,874 instances
+   * - 02_engine_narrow_metrics
+     - engine
+     - placement
+     - +5.1
+     - 0
+     - -16.7
+     - not routed
+     - not routed
+     - core 120.42 x 194.40 um, 62,134 instances
+   * - 03_cluster_engine_count (8 engines)
+     - top
+     - placement
+     - +124.5
+     - 0
+     - -0.3
+     - not routed
+     - not routed
+     - die 539.57 x 419.58 um, 36,904 instances
+   * - 03_cluster_engine_count (6 engines)
+     - top
+     - placement
+     - +74.5
+     - 0
+     - +0.4
+     - not routed
+     - not routed
+     - die 404.78 x 419.58 um, 32,590 instances
