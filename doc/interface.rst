@@ -187,7 +187,8 @@ Bits not listed read 0 and ignore writes.
    * - ``CORE_RESET``
      - the core domain is in reset, synchronized into ``fclk``
    * - ``UPDATE_BUSY``
-     - an update has been requested and its word is not yet taken by the core
+     - an update, or the reload that follows a core reset, has been requested
+       and its word is not yet taken by the core
    * - ``READY``
      - mirrored: the core has its taps and accepts beats
    * - ``APPLYING``
@@ -287,7 +288,8 @@ Both resets
 ~~~~~~~~~~~
 
 The core waits for the fabric to leave reset, then reloads the registers'
-reset values as above.
+reset values as above. The bound on the rise of ``feed_ready`` counts from the
+later of the two releases.
 
 Engine ports
 ------------

@@ -266,9 +266,9 @@ Clocks and resets
 (400 MHz) clocks only the AHB-Lite slave and its registers and is asynchronous
 to ``clk``. Tap and deskew settings cross from ``fclk`` to ``clk`` as one word
 with a four-phase request and acknowledge handshake through two-flop
-synchronizers. The held word has no reset and is loaded only while request and
-acknowledge are both low, so a fabric reset during a transfer clears only the
-request. Core status crosses the other way in the same manner, and a
+synchronizers. The held word has no reset and is loaded only when a transfer
+starts, which is only while request and acknowledge are both low, so a fabric
+reset during a transfer clears only the request. Core status crosses the other way in the same manner, and a
 synchronized core-in-reset flag is readable, so no AHB transfer waits on the
 core domain.
 

@@ -5,7 +5,7 @@ module mlse_tb;
   localparam int MAX_BEATS = 8192;
   localparam int MAX_OPS = 512;
   localparam int MAX_GENERATIONS = 16;
-  localparam int SCAN_WIDTH = 37;
+  localparam int SCAN_WIDTH = 29;
   localparam real FCLK_PERIOD = 2.5;
   localparam real RESET_LENGTH = 40.0;
   localparam int ONE_BEAT = 65536;
@@ -1358,9 +1358,9 @@ module mlse_tb;
       set = 0;
       for (int g = 0; g < log_count; g++) begin
         if (log_window[g] <= window_number) begin
-          int step;
-          step = int'(log_generation[g] - base);
-          set = step > 3 ? 3 : step;
+          logic [7:0] step;
+          step = log_generation[g] - base;
+          set = step > 8'd3 ? 3 : int'(step);
         end
       end
       used[set]++;
