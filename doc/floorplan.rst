@@ -2,11 +2,11 @@ Ballarat-MLSE physical plan
 ===========================
 
 The cluster is hardened in two levels. ``mlse_engine`` is built once and
-placed eight times, in two mirrored rows of four on either side of a horizontal
+placed six times, in two mirrored rows of three on either side of a horizontal
 spine that holds the logic of ``mlse_cluster``. All engine ports lie on the
 engine edge that faces the spine. The sizes below are derived for
-``NUM_ENGINES`` = 8 from the macro sizes of the ASAP7 platform and the instance
-estimates of the specification.
+``NUM_ENGINES`` = 6 from the macro sizes of the ASAP7 platform and the
+synthesized engine. Measured figures name their run record in ``runs/``.
 
 Engine
 ------
@@ -45,29 +45,30 @@ The engine contains seven SRAM macros.
      - 7
      - 3,721.9
 
-The core is sized so that standard cells, tap cells and macros fill 46% of it,
-which is how the floorplan tool and sign-off count utilization. The aspect is
-1:1.6 with the long side vertical.
+The core is sized so that the synthesized cells and the macros fill 46% of
+it, which is how the floorplan tool and sign-off count utilization. Tap, scan
+and repair cells are added later and raise it. The aspect is 1:1.6 with the
+long side vertical.
 
-.. code-block:: none
+.. code-block:: text
 
    core area = (cell area + 3,721.9 um²) / 0.46
    width     = sqrt(core area / 1.6)
    height    = 1.6 x width
 
 The floorplan script takes the cell area from the synthesized netlist. The
-planned core of 106 x 169 um (17,914 um²) holds 8,240 um² at 46%, which leaves
-4,518 um² for standard cells, or 0.15 um² for each of the 30,000 planned
-instances. A scan flop (``SDFHx1``) takes 0.36 um² and a two-input NAND
-0.06 um², so this average fits an engine of about 5,000 flops. The macros
-alone fill 21% of the core.
+engine has 55,647 cells of 6,953 um² (run record 02_engine_narrow_metrics),
+0.125 um² on average, which gives a core area of 23,206 um² and a width of
+120.43 um. The width is rounded to the 0.054 um site and the height up to the
+2.16 um macro grid, so the core is 120.42 x 194.40 um (23,410 um², aspect
+1.61) at 45.6% utilization. A margin of 2.16 um on every side makes the
+engine outline 124.74 x 198.72 um. The macros alone fill 16% of the core.
 
-The east macro column holds 159.6 um of macros. With the macros 2 um apart and
-1 um from the core edges it needs a core height of 167.6 um, hardly less than
-the planned 169 um. At 1:1.6 that least core reaches 46% with 4,350 um² of
-cells, a little below the planned 4,518 um². A smaller engine therefore keeps
-this outline at a utilization below 46%, and only a larger cell area grows the
-core.
+The east macro column holds 159.6 um of macros. Stacked on the 2.16 um grid
+from the port edge, it needs a core height of 163 um. At 1:1.6 that least core
+reaches 46% with 3,900 um² of cells, far below the 6,953 um² synthesized. The
+cell area therefore sets the outline, and the macro columns leave room to
+spare.
 
 Macros
 ~~~~~~
@@ -76,7 +77,9 @@ Each macro has all its signal pins on one long side, the west side in its LEF,
 on M4. The macros stand in two columns against the long edges of the core,
 with their pin sides facing the logic column between them. The east column is
 placed in R0 and the west column in MY. Each column is stacked from the port
-edge, and each macro stands 1 um from the outer core edge.
+edge with its macros against the outer core edge. Macro positions along the
+column snap to 2.16 um, which keeps the 0.27 um rows and the 0.048 um M4
+tracks of the SRAM pins aligned.
 
 .. list-table::
    :header-rows: 1
@@ -94,18 +97,23 @@ edge, and each macro stands 1 um from the outer core edge.
      - window buffer of lane b, survivor pair of slot B, decision memory
      - 159.6
 
-A window buffer or the decision memory is half as wide as a survivor macro, and
-the space in front of it joins the logic column. The port registers and the
-window write logic use this space beside the window buffers, and the traceback
-uses it beside the decision memory. The far end of the west column, about 46 um
-above the survivor pair, is free for logic as well.
+The window buffer and survivor pair of a column end 119.76 um above the port
+edge of the core. The decision memory stands at the far end of the east
+column, snapped down to the grid, from 151.20 to 193.20 um above that edge,
+which leaves 31.4 um between it and the survivor pair. A window buffer or the decision memory is half as wide as a
+survivor macro, and the space in front of it joins the logic column. The port
+registers and the window write logic use this space beside the window buffers,
+and the traceback uses it beside the decision memory. The far end of the west
+column, 74.6 um above the survivor pair, is free for logic as well.
 
-Each macro keeps a halo of 3 um at its pin side and 1 um on its other sides,
-in which no standard cell is placed. A window buffer has 210 signal pins on its
-33.6 um pin side, about 0.16 um apart, and the pin-side halo gives their
-escapes room on M4 and M5. The hold buffers that the macro inputs need at the
-fast corner stand just outside it. Between the two columns and their halos the
-logic column is about 65 um wide.
+Each macro has a soft placement blockage 5.4 um deep along its pin side. It
+keeps global placement out of the pin escapes and leaves room for the hold
+buffers that the macro inputs need at the fast corner. Five ``BUFx2`` on each
+of the about 75 inputs of a macro take about 2.7 um of depth along a 42 um pin
+side, so the channel is twice that. A window buffer has 210 signal pins on its 33.6 um pin side, about
+0.16 um apart, and their escapes use M4 and M5 in the channel. Tap cells keep
+1.08 um to the sides of each macro and 0.54 um above and below it. Between the
+survivor macros and their channels the logic column is 76.2 um wide.
 
 Logic column
 ~~~~~~~~~~~~
@@ -113,8 +121,8 @@ Logic column
 The logic column is ordered by data flow from the port edge:
 
 1. port registers and window write logic, beside the window buffers
-2. the BMU with its two level tables (about 2,560 flops for two generations of
-   64 levels of 10 bits per lane)
+2. the BMU with its two level tables (4 x 64 x 7 = 1,792 flops for two
+   generations of 64 levels of 7 bits per lane)
 3. the ACS array, between the two survivor pairs that it writes on each cycle
 4. traceback, beside the decision memory
 
@@ -126,23 +134,28 @@ wiring is densest.
 Ports
 ~~~~~
 
-All 201 engine pins lie on the south edge of the engine, the port edge, on M3
-and M5, grouped by interface in the order given in the integration notes. They
-spread along the logic column's stretch of the edge, about 0.3 um apart on
-average, which leaves ample room on two layers.
+All 201 engine pins lie on the south edge of the engine, the port edge,
+alternately on M3 and M5. They are grouped by interface in the order given in
+the integration notes, 0.432 um apart with 2.16 um between the six groups, so
+they span 97.2 um centred on the edge, from 13.77 to 110.97 um. The lane a and
+lane b groups lie at the two ends, in front of the window buffer of their lane,
+and ``clk`` and ``rst_n`` lie near the middle. Each layer carries a pin every
+0.864 um, which leaves ample room.
 
 Reserved M6 bands
 ~~~~~~~~~~~~~~~~~
 
 A third of the M6 tracks over each engine belongs to the buses of the
 neighbouring cluster. They are reserved as horizontal bands 4 um high on a
-12 um pitch across the whole engine width. The bands lie at the same offsets in
-every engine and are kept free of engine metal by M6 routing blockages. Over a
-169 um core this is 14 bands, 56 um in all.
+12 um pitch across the whole engine width, the first 8 um from the port edge.
+The bands lie at the same offsets in every engine and are kept free of engine
+metal by M6 routing blockages. Over the 198.72 um engine this is 16 bands,
+64 um in all, the last ending at 192 um.
 
-Each 8 um gap between bands carries one VDD and one VSS M6 strap, which puts
-the M6 straps of each rail on the 12 um band pitch. With straps of the kit's
-usual width of 0.288 um, a pair costs about 11 tracks.
+Each 8 um gap between bands carries four M6 straps of 0.288 um, VDD at 1 and
+5 um into the gap and VSS at 3 and 7 um, so each rail has two straps in every
+12 um. A strap with its spacing blocks 0.384 um, five or six tracks, so the
+four cost about 22.
 
 .. list-table:: M6 tracks in each 12 um of engine height
    :header-rows: 1
@@ -154,12 +167,12 @@ usual width of 0.288 um, a pair costs about 11 tracks.
    * - reserved band
      - 62
    * - VDD and VSS straps
-     - 11
+     - 22
    * - engine signals
-     - 114 (61%)
+     - 103 (55%)
 
 Horizontal routing over a long distance uses M4 and M6. Their 437 tracks in
-each 12 um fall to 364, a loss of 17%. The vertical layers are unaffected, but
+each 12 um fall to 353, a loss of 19%. The vertical layers are unaffected, but
 a via from M5 to M6 can land only in a gap. Over the ACS array the M6 straps
 are no wider than elsewhere, because the array is wire-bound and the survivor
 words cross it on the same horizontal layers.
@@ -174,21 +187,24 @@ The engines stand 10 um apart in a row, the spine between the rows is 12 um,
 and the die edge is 5 um from the engines. For an engine outline of W x H um
 the die follows directly.
 
-.. code-block:: none
+.. code-block:: text
 
-   die width  = 4 W + 3 x 10 + 2 x 5 = 4 W + 40
+   die width  = 3 W + 2 x 10 + 2 x 5 = 3 W + 30
    die height = 2 H + 12 + 2 x 5     = 2 H + 22
 
-An engine of 106 x 169 um gives a die of 464 x 360 um (167,040 um²). The
-engines cover 143,312 um². The top's own cells have the spine (5,568 um²), the
-six channels (10,140 um²) and the margins (8,020 um²). Every channel and the
-spine are within the channel limit of 12 um.
+An engine of 124.74 x 198.72 um gives 404.22 x 419.44 um. The floorplan script
+puts the engines on a 0.432 um grid across and on the 0.27 um rows, which makes
+the die 404.78 x 419.58 um (169,838 um²) with a spine of 11.88 um (run record
+03_cluster_engine_count) and channels of 10.04 um. The engines cover
+148,730 um². The top's own cells have the spine (4,809 um²), the four channels
+(7,984 um²) and the margins (8,315 um²). Every channel and the spine are within
+the channel limit of 12 um.
 
 Engine placement
 ~~~~~~~~~~~~~~~~
 
-Engine ``e`` stands in column ``c = e mod 4``. Engines 0 to 3 form the north row
-in R0, with the port edge down. Engines 4 to 7 form the south row in MX, with
+Engine ``e`` stands in column ``c = e mod 3``. Engines 0 to 2 form the north row
+in R0, with the port edge down. Engines 3 to 5 form the south row in MX, with
 the port edge up. Both orientations keep the west-to-east order of the engine
 pins.
 
@@ -199,60 +215,60 @@ pins.
      - row
      - orientation
      - lower-left corner (um)
-   * - 0 to 3
+   * - 0 to 2
      - north
      - R0
-     - (5 + 116 c, 186)
-   * - 4 to 7
+     - (5.184 + 134.784 c, 215.73)
+   * - 3 to 5
      - south
      - MX
-     - (5 + 116 c, 5)
+     - (5.184 + 134.784 c, 5.13)
 
 Spine and channels
 ~~~~~~~~~~~~~~~~~~
 
 The spine runs west to east through the middle of the die. The feed registers,
 deskew FIFOs and dealer sit at its west end and the collector at its east end.
-The AHB-Lite slave and the registers sit in the middle, next to the channel
-between the second and third south engines, through which the AHB-Lite signals
-run up from the south edge. The dealt beat is registered again beside each
+The AHB-Lite slave and the registers sit above the channel between the second
+and third south engines, through which the AHB-Lite signals run up from the
+south edge. The dealt beat is registered again beside each
 column of engines, and each engine's decision port is registered in the spine
 within 30 um of its pins, so no hop between top and engine is longer than
 about 60 um.
 
 The top routes nothing horizontal over the engines, because the engines take
 M1 to M6 there and M7 is vertical. The buses along the spine therefore share
-its M4 and M6 tracks, 250 and 187 in 12 um. The busiest point is east of the
-third column.
+its M4 and M6 tracks, 247 and 185 in 11.88 um. The busiest point is east of
+the second column.
 
-.. list-table:: Signals along the spine east of the third column
+.. list-table:: Signals along the spine east of the second column
    :header-rows: 1
 
    * - bus
      - signals
    * - dealt beat (samples and blank flags)
      - 112
-   * - window controls of the fourth column's two engines
+   * - window controls of the third column's two engines
      - 8
    * - tap word with update and table index
      - 38
    * - reset and scan enable
      - 2
-   * - ``win_free`` and ``tap_built`` from the fourth column
+   * - ``win_free`` and ``tap_built`` from the third column
      - 4
-   * - scan chains of the fourth column, to the middle
+   * - scan chains of the third column, to the west edge
      - 16
-   * - decision words, ``res_valid`` and ``res_req`` of six engines
-     - 204
+   * - decision words, ``res_valid`` and ``res_req`` of four engines
+     - 136
    * - total
-     - 384
+     - 316
 
-This is 88% of the M4 and M6 tracks before the top's M6 straps, and the spine
-logic needs M2 to M4 for its own wiring. The decision words dominate. The
-collector reads at most two windows at a time, and they lie on consecutive
-engines, never on the two engines of one column. Those two engines can
-therefore share one set of decision wires, which brings the busiest point to
-about 280 signals.
+This is 73% of the 432 M4 and M6 tracks before the top's M6 straps, and the
+spine logic needs M2 to M4 for its own wiring. East of the first column the
+count is 276. The decision words are the largest bus. The collector reads at
+most two windows at a time, and they lie on consecutive engines, never on the
+two engines of one column. Those two engines can therefore share one set of
+decision wires, which would bring the busiest point to 248 signals.
 
 Ports
 ~~~~~
@@ -264,6 +280,14 @@ Ports
      - count
      - edge
      - layers
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - 3
+     - west, level with the spine
+     - M4, M6
+   * - ``scan_in``, ``scan_out``
+     - 58
+     - west, level with the spine
+     - M4, M6
    * - ``feed_*``
      - 99
      - west, level with the spine
@@ -272,22 +296,19 @@ Ports
      - 34
      - east, level with the spine
      - M4, M6
-   * - AHB-Lite
-     - 86
+   * - ``fclk``, ``frst_n``
+     - 2
      - south, in the channel between the second and third south engines
      - M3, M5
-   * - ``clk``, ``fclk``, ``rst_n``, ``frst_n``, ``scan_en``
-     - 5
+   * - AHB-Lite
+     - 86
      - south, in the same channel
      - M3, M5
-   * - ``scan_in``, ``scan_out``
-     - 74
-     - north, in the channel between the second and third north engines
-     - M3, M5
 
-The clock ports enter at the middle of the south edge, so the clock trees
-start at the centre of the spine. The feed and decision pins lie level with
-the spine, clear of the reserved bands.
+The pins of an edge are 0.108 um apart with alternating layers, centred on the
+spine or on the channel. The 160 west pins span 17.6 um, inside the 27.9 um
+between the nearest reserved bands of the two rows, and the 88 south pins span
+9.8 um of the 10.04 um channel.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -323,7 +344,8 @@ The cluster has one supply, VDD and VSS.
 
 The engine grid has M1 and M2 rails along the rows, M5 vertical straps across
 the core and the macros, and the M6 straps in the gaps between the bands. The
-M5 straps reach the macros' M4 supply pins where they cross them. The engine's
+M5 straps are 0.12 um wide, in VDD and VSS pairs on a 5.4 um pitch. The M5
+straps reach the macros' M4 supply pins where they cross them. The engine's
 supply pins are its M6 straps.
 
 The top adds M5 and M6 straps in the spine, channels and margins. Across the
@@ -331,12 +353,14 @@ channels of a row its M6 straps keep to the gaps of that row's bands. M8
 horizontal straps lie over the M6 straps of both levels, and an M7 via stack
 joins them at every overlap, over the engines and in the spine, channels and
 margins alike. Since the M6 straps keep to the gaps, so do the via stacks.
-M9 vertical straps run under each column of bumps of their rail.
+M9 vertical straps run under each column of bumps of their rail. The top grid
+is not built yet, and the cluster placement in run record
+03_cluster_engine_count has none.
 
 Bumps lie on a 50 um grid for each rail, with VDD and VSS offset by half a pitch
-in both directions. A 464 x 360 um die holds nine or ten columns and seven or
-eight rows of each rail, depending on the grid's origin. The top's sign-off
-feeds each rail over each bump's pad footprint on M9, because a single point
+in both directions. A 404.78 x 419.58 um die holds eight or nine columns and
+eight or nine rows of each rail, 64 to 81 bumps, depending on the grid's
+origin. The top's sign-off feeds each rail over each bump's pad footprint on M9, because a single point
 source overstates the drop next to it.
 
 IR drop
@@ -373,7 +397,7 @@ checks the sum. Clock buffers of the top see the top drop alone.
 The virus load is the testbench's workload. Every engine keeps both slots busy,
 the samples toggle between extremes on each step, and each SRAM counts as
 accessed on each cycle. The SRAMs add 4 x 2.0 + 3 x 1.0 = 11 mW per engine,
-88 mW for the cluster, to the power of the logic.
+66 mW for the cluster, to the power of the logic.
 
 Clocks
 ------
@@ -391,17 +415,19 @@ skew on both sides.
 Top tree
 ~~~~~~~~
 
-The ``clk`` tree starts at the middle of the south edge, runs up the middle
-channel to the spine and along it. Its sinks are the top's registers and the
-``clk`` pins of the eight engines. Each engine pin is reached earlier than the
+The ``clk`` port lies on the west edge level with the spine, so the tree
+starts at the west end of the spine and runs east along it. Its sinks are the
+top's registers and the ``clk`` pins of the six engines, each near the middle
+of its engine's port edge. Each engine pin is reached earlier than the
 top's registers by the engine's insertion delay, the clock latency from its
 pin to its registers that the engine's timing model reports. The registers on
 both sides of each hop between top and engine then see the same clock arrival.
 The flat timing run of the cluster, with all engine netlists and
 parasitics, checks the result.
 
-The ``fclk`` tree is small and local. It drives the AHB-Lite slave, the
-registers and the fabric side of the synchronizers in the middle of the spine.
+The ``fclk`` tree is small and local. It enters with the AHB-Lite pins and
+drives the slave, the registers and the fabric side of the synchronizers in
+the spine above that channel.
 
 Clock driver spacing
 ~~~~~~~~~~~~~~~~~~~~

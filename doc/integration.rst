@@ -5,8 +5,13 @@ Ballarat-MLSE integration notes
 retimer's line-side receiver. It takes eight symbol pairs of 6-bit soft samples
 per accepted beat on ``clk`` and returns one hard decision pair for each pair
 accepted, in order. Its taps and deskew delays are set over AHB-Lite on
-``fclk``. The cluster is a hierarchical block of ``NUM_ENGINES`` = 8 hardened
-``mlse_engine`` partitions and the top's own logic, on one supply.
+``fclk``. The cluster is a hierarchical block of ``NUM_ENGINES`` = 6 hardened
+``mlse_engine`` partitions and the top's own logic, on one supply. The die is
+404.78 x 419.58 um (run record 03_cluster_engine_count) and the engine
+124.74 x 198.72 um (run record 02_engine_narrow_metrics). The feed, ``clk``,
+``rst_n`` and the scan pins enter on the west edge and the decisions leave on
+the east edge, all level with the spine. AHB-Lite, ``fclk`` and ``frst_n`` are
+on the south edge. The physical plan gives the pin positions.
 
 Hand-off views
 --------------
@@ -21,7 +26,7 @@ The Makefile builds the views from a clean checkout.
      - contents
    * - GDS
      - ``mlse_cluster``, ``mlse_engine``
-     - layout, the top with its eight engine instances
+     - layout, the top with its six engine instances
    * - LEF
      - ``mlse_cluster``, ``mlse_engine``
      - abstract with pins, obstructions and supply pins
@@ -111,7 +116,7 @@ released in either order.
      - ``feed_ready`` low from the falling edge, core state cleared, AHB-Lite
        served with no wait state
      - the core reloads the fabric registers, and ``feed_ready`` rises within
-       120 ``clk`` and 8 ``fclk`` cycles
+       130 ``clk`` and 16 ``fclk`` cycles
    * - ``frst_n`` alone
      - ``hreadyout`` low, registers at reset values, datapath running on its
        last taps
@@ -145,35 +150,36 @@ Block length and rate
 
 A stream of ``M`` pairs is cut into ``ceil((M + 32) / 192)`` windows, and each
 window costs an engine slot 512 cycles whatever its length. A continuous
-stream runs at 0.75 ``N`` pairs per cycle, 6.0 at ``N`` = 8. A stream of
-``192 k - 32`` pairs fills ``k`` windows exactly and runs at ``6 - 1/k`` pairs
-per cycle at ``N`` = 8.
+stream runs at 0.75 ``N`` pairs per cycle, 4.5 at ``N`` = 6. A stream of
+``192 k - 32`` pairs fills ``k`` windows exactly and runs at ``4.5 - 0.75/k``
+pairs per cycle at ``N`` = 6.
 
 .. list-table::
    :header-rows: 1
 
    * - windows per stream
      - stream length (pairs)
-     - pairs per cycle at N = 8
+     - pairs per cycle at N = 6
    * - 1
      - 160
-     - 5.00
+     - 3.750
    * - 2
      - 352
-     - 5.50
+     - 4.125
    * - 4
      - 736
-     - 5.75
+     - 4.313
    * - 10
      - 1,888
-     - 5.90
+     - 4.425
    * - continuous
      -
-     - 6.00
+     - 4.500
 
 Eight pairs more than such a length cost a whole window more, so a stream of
-168 pairs runs at 2.6 pairs per cycle. Streams of 12,656 pairs or more run at
-5.9 pairs per cycle or more, whatever their length. When blocks of the
+168 pairs runs at 1.97 pairs per cycle. Streams of 12,656 pairs or more run at
+4.425 pairs per cycle or more, within 2% of the continuous rate, whatever their
+length. When blocks of the
 equalizer follow each other without a gap, they are best fed as one stream,
 and ``feed_start`` is set only where the samples are not contiguous.
 
@@ -185,8 +191,8 @@ Scan
 ----
 
 Every flop except those of the reset synchronizers is on a scan chain, and no
-chain mixes ``clk`` and ``fclk``. There are ``K = 4 N + 5`` chains, 37 at
-``N`` = 8.
+chain mixes ``clk`` and ``fclk``. There are ``K = 4 N + 5`` chains, 29 at
+``N`` = 6.
 
 .. list-table::
    :header-rows: 1
@@ -197,15 +203,16 @@ chain mixes ``clk`` and ``fclk``. There are ``K = 4 N + 5`` chains, 37 at
    * - ``4e+3:4e``
      - the four chains of engine ``e``
      - ``clk``
-   * - ``4N+3:4N``
+   * - ``4N+3:4N`` (27:24)
      - the top's four chains
      - ``clk``
-   * - ``4N+4``
+   * - ``4N+4`` (28)
      - the top's chain of the fabric domain
      - ``fclk``
 
 No chain exceeds 1,500 flops, which allows at most 6,000 scan flops in an
-engine. ``scan_en`` is 1 in ``shift`` and 0 in ``func``, and it is also the
+engine. The engine has 5,429, at most 1,358 in a chain (run record
+02_engine_narrow_metrics). ``scan_en`` is 1 in ``shift`` and 0 in ``func``, and it is also the
 test enable of all clock gates. Both clocks shift at 100 MHz. The reset
 synchronizers are not on the chains, so ``rst_n`` and ``frst_n`` are held high
 during test.
@@ -215,8 +222,11 @@ Engine pin order
 
 The engine pin order is the order in which the floorplan script places the
 pins on the engine's south edge, the port edge, from west to east. The pins
-are grouped by interface, and bus bits run from bit 0 upward. The order is the
-same in both rows, since R0 and MX keep west and east.
+are grouped by interface, the ports of a group in the order listed, and bus
+bits run from bit 0 upward. Pins are 0.432 um apart, alternately on M3 and M5,
+with 2.16 um between groups. The lane a samples lie at the west end, in front
+of the lane a window buffer, and the lane b samples at the east end. The order
+is the same in both rows, since R0 and MX keep west and east.
 
 .. list-table::
    :header-rows: 1
@@ -224,32 +234,34 @@ same in both rows, since R0 and MX keep west and east.
    * - group
      - ports
      - pins
-   * - clock and reset
-     - ``clk``, ``rst_n``
-     - 2
-   * - window
-     - ``win_valid``, ``win_first``, ``win_gen``, ``win_cancel``,
-       ``win_lane_a``, ``win_blank_a``, ``win_lane_b``, ``win_blank_b``,
-       ``win_free``
-     - 117
+   * - lane a
+     - ``win_lane_a``, ``win_blank_a``
+     - 56
+   * - window control
+     - ``win_valid``, ``win_first``, ``win_gen``, ``win_cancel``, ``win_free``
+     - 5
    * - taps
      - ``tap_update``, ``tap_table``, ``tap_main_a``, ``tap_post_a``,
        ``tap_xtalk_a``, ``tap_main_b``, ``tap_post_b``, ``tap_xtalk_b``,
        ``tap_built``
      - 39
+   * - clock, reset and scan
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 11
    * - decisions
      - ``res_req``, ``res_valid``, ``res_data``
      - 34
-   * - scan
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - 9
+   * - lane b
+     - ``win_blank_b``, ``win_lane_b``
+     - 56
 
 Reserved M6 bands
 -----------------
 
 A third of the M6 tracks over each engine is reserved for the buses of the
 neighbouring cluster. The bands are horizontal, 4 um high on a 12 um pitch,
-and lie at the same offsets in every engine of a row. They continue across
+and lie at the same offsets in every engine of a row, the first 8 um from
+the engine's port edge, 16 bands over each engine. They continue across
 the channels and the end margins of each row, so a bus can cross the whole die
 in them. The cluster puts no metal in the bands. The spine between the rows is
 not reserved, and the feed and decision pins lie level with it.

@@ -38,7 +38,7 @@ Each lane has three taps, each a 6-bit two's complement integer: main ``m``,
 post-cursor ``p`` and crosstalk ``x``. The level expected on lane a for the
 current symbols ``a`` and ``b`` and the previous symbol ``a'`` of lane a is
 
-.. code-block:: none
+.. code-block:: text
 
    La(a, a', b) = ma * (2a - 3) + pa * (2a' - 3) + xa * (2b - 3)
    Lb(b, b', a) = mb * (2b - 3) + pb * (2b' - 3) + xb * (2a - 3)
@@ -55,7 +55,7 @@ Branch metrics
 A state is the symbol pair of one step, numbered ``s = 4a + b``. The branch
 from state ``(a', b')`` to state ``(a, b)`` has the metric
 
-.. code-block:: none
+.. code-block:: text
 
    da = |ya - La(a, a', b)|        0 if the lane a sample is blank
    db = |yb - Lb(b, b', a)|        0 if the lane b sample is blank
@@ -87,7 +87,7 @@ Window-relative step ``t`` runs from 0 to 255. After step 255, the best state is
 the state with the smallest path metric, compared in the same way, with the
 smallest index winning a tie. Traceback starts there:
 
-.. code-block:: none
+.. code-block:: text
 
    s(255) = best state
    s(t-1) = pointer of state s(t) at step t,    for t = 255 down to 33
@@ -114,7 +114,7 @@ A stream of ``M`` accepted pairs (``M`` is a multiple of 8) with input samples
 the lane delays ``Da`` and ``Db`` (0 to 32 symbols each) of the stream, step
 ``n`` holds
 
-.. code-block:: none
+.. code-block:: text
 
    lane a: a[n - Da]   if 0 <= n - Da < M, otherwise blank
    lane b: b[n - Db]   if 0 <= n - Db < M, otherwise blank

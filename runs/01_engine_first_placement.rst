@@ -6,7 +6,7 @@ distances, with three-input adders in ACS stage 1 and the first-step zeroing of
 the path metrics as a select on the stage-1 operands. Synthesis used
 Kogge-Stone adders and a delay-oriented ABC script, with LVT cells.
 
-.. code-block:: none
+.. code-block:: text
 
    synth_stat.txt    104483 cells, chip area 11735.8 um2 (mlse_acs 60408, mlse_bmu 30621)
    floorplan.txt     core 134.68 x 216.00 um, utilization 45.9%, scan flops 6358

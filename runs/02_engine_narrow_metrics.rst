@@ -4,7 +4,7 @@ Engine with 10-bit path metrics
 The same flow on the RTL with saturated 7-bit levels, 10-bit path metrics, the
 split ACS additions and the first-step zeroing at the end of stage 2.
 
-.. code-block:: none
+.. code-block:: text
 
    synth_stat.txt    55647 cells, chip area 6953.0 um2
    floorplan.txt     core 120.42 x 194.40 um, die 124.74 x 198.72 um

@@ -6,7 +6,7 @@ engine views written from the second engine placement. It was placed twice,
 first with the planned eight engines and then with the count that the placed
 figures give.
 
-.. code-block:: none
+.. code-block:: text
 
    eight engines   die 539.57 x 419.58 um, spine 11.88 um
                    setup at SS: WNS 124.5 ps, hold at FF: WNS -0.3 ps
