@@ -23,13 +23,21 @@ def small_noise(rng, count):
     return [rng.randint(-1, 1) + rng.randint(-1, 1) for _ in range(count)]
 
 
-def channel_stream(rng, taps, pairs, delay_a, delay_b, noisy=True):
+def heavy_noise(rng, count, spread):
+    return [rng.randint(-spread, spread) for _ in range(count)]
+
+
+def channel_stream(rng, taps, pairs, delay_a, delay_b, noisy=True, spread=0):
     # transmit the deskewed stream, then skew the lanes back as the feed sees them
     steps = pairs + mlse.TAIL_STEPS
     symbols_a = [rng.randrange(mlse.SYMBOLS) for _ in range(steps + 1)]
     symbols_b = [rng.randrange(mlse.SYMBOLS) for _ in range(steps + 1)]
-    noise_a = small_noise(rng, steps) if noisy else None
-    noise_b = small_noise(rng, steps) if noisy else None
+    if spread:
+        noise_a = heavy_noise(rng, steps, spread)
+        noise_b = heavy_noise(rng, steps, spread)
+    else:
+        noise_a = small_noise(rng, steps) if noisy else None
+        noise_b = small_noise(rng, steps) if noisy else None
     samples_a, samples_b = mlse.channel(taps, symbols_a, symbols_b, noise_a, noise_b)
     lane_a = samples_a[delay_a:delay_a + pairs]
     lane_b = samples_b[delay_b:delay_b + pairs]
@@ -57,7 +65,7 @@ def make_beats(lane_a, lane_b, stream, beat_gap):
 
 class Case:
     def __init__(self, name, seed, delay_a, delay_b, tap_sets, streams, beat_gap=0, data="channel",
-                 channel_taps=CHANNEL_TAPS):
+                 channel_taps=CHANNEL_TAPS, spread=0):
         self.name = name
         self.seed = seed
         self.delay_a = delay_a
@@ -67,6 +75,7 @@ class Case:
         self.beat_gap = beat_gap
         self.data = data
         self.channel_taps = channel_taps
+        self.spread = spread
 
     def build(self):
         rng = random.Random(self.seed)
@@ -77,7 +86,7 @@ class Case:
                 lane_a, lane_b = toggle_stream(stream.pairs)
             else:
                 lane_a, lane_b, sent = channel_stream(rng, self.channel_taps, stream.pairs,
-                                                      self.delay_a, self.delay_b)
+                                                      self.delay_a, self.delay_b, spread=self.spread)
                 self.sent += sent
             self.beats += make_beats(lane_a, lane_b, stream, self.beat_gap)
 
@@ -160,7 +169,22 @@ def all_cases():
         Stream(384, start=1),
         Stream(96, start=1),
     ]
-    return [
+    # heavy noise leaves close path metrics and many wrong decisions, and the delays
+    # cover every fine deskew offset on both lanes
+    noisy = [
+        (7, 2, mlse.Taps(3, 1, 0, 3, -1, 0), 6),
+        (1, 6, mlse.Taps(2, 1, 1, 2, 1, -1), 8),
+        (3, 4, mlse.Taps(10, 3, -2, 9, -3, 2), 12),
+        (6, 1, mlse.Taps(3, -1, 1, 2, 1, 0), 7),
+        (2, 7, mlse.Taps(2, 1, 1, 2, 1, -1), 8),
+        (4, 3, mlse.Taps(3, 1, 0, 3, -1, 0), 6),
+    ]
+    noisy_cases = [
+        Case("noisy_%d_%d" % (da, db), 20 + index, da, db, [taps], deskew_streams([6 * 192 - 64, 40]),
+             channel_taps=taps, spread=spread)
+        for index, (da, db, taps, spread) in enumerate(noisy)
+    ]
+    return noisy_cases + [
         Case("workload", 1, 0, 0, [mlse.Taps(10, 3, -2, 9, -3, 2)], single_stream(110 * 192), data="toggle"),
         Case("random", 2, 0, 0, [CHANNEL_TAPS], single_stream(40 * 192 - 64)),
         Case("taps", 3, 0, 0, tap_sets, single_stream(60 * 192 - 64, start=1)),

@@ -8,6 +8,7 @@ module mlse_tb;
   localparam int SCAN_WIDTH = 29;
   localparam real FCLK_PERIOD = 2.5;
   localparam real RESET_LENGTH = 40.0;
+  localparam int SWEEP_RESETS = 80;
   localparam int ONE_BEAT = 65536;
   localparam int FLUSH_CYCLES = 24;
 
@@ -1167,15 +1168,23 @@ module mlse_tb;
 
   task automatic run_deskew();
     logic [7:0] generation;
-    string names [3];
-    watchdog_ns = 30000.0;
+    string names [9];
+    watchdog_ns = 60000.0;
     names[0] = "deskew_a32";
     names[1] = "deskew_b32";
     names[2] = "deskew_mixed";
+
+    // heavy noise, and delays that cover every fine offset
+    names[3] = "noisy_7_2";
+    names[4] = "noisy_1_6";
+    names[5] = "noisy_3_4";
+    names[6] = "noisy_6_1";
+    names[7] = "noisy_2_7";
+    names[8] = "noisy_4_3";
     power_up();
     latency_on = 1'b1;
     pace_mode = PACE_TOKEN;
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 9; k++) begin
       int da;
       int db;
       load_case(names[k]);
@@ -1371,11 +1380,51 @@ module mlse_tb;
     finish_run();
   endtask
 
+  // a lone window with a core reset in each of the cycles before its output, so one reset
+  // falls in the last survivor reads of its traceback
+  task automatic core_reset_quiet();
+    logic [31:0] status;
+    @(negedge clk);
+    restart_lists();
+    core_reset_fall();
+    #(RESET_LENGTH);
+    core_reset_rise();
+    wait_status(32'h5, 32'h4, 2000.0, "READY after a sweep reset", status);
+  endtask
+
+  task automatic reset_sweep();
+    longint accepted;
+    longint window_latency;
+    latency_on = 1'b0;
+    core_reset_quiet();
+    @(negedge clk);
+    queue_rows(0, 1, 0, 1'b0);
+    wait_played(1, 2000.0);
+    accepted = accept_cycle[0];
+    wait_outputs(1);
+    window_latency = cycle - accepted;
+    $display("INFO sweep: a lone beat returns %0d cycles after it is accepted", window_latency);
+    for (int k = 4; k < 4 + SWEEP_RESETS; k++) begin
+      core_reset_quiet();
+      @(negedge clk);
+      queue_rows(0, 1, 0, 1'b0);
+      wait_played(1, 2000.0);
+      accepted = accept_cycle[0];
+      while (cycle < accepted + window_latency - k) @(posedge clk);
+
+      // the window is lost, and nothing of it may come out after the reset
+      core_reset_quiet();
+      repeat (300) @(posedge clk);
+    end
+    @(negedge clk);
+    restart_lists();
+  endtask
+
   task automatic run_core_reset();
     logic [7:0] generation;
     logic [31:0] status;
     logic [31:0] value;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 250000.0;
     power_up();
     load_case("deskew_a32");
     if (case_da == 0 && case_db == 0) fail("core_reset needs a case with deskew");
@@ -1418,6 +1467,7 @@ module mlse_tb;
     check_all_registers("after core reset");
     wait_all_outputs();
     print_latency();
+    reset_sweep();
     finish_run();
   endtask
 
