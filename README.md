@@ -15,7 +15,7 @@ levels. Clock trees, routing, GDS and a full sign-off run are the next work.
 
 ## Targets and results
 
-Figures come from commit `e239a66`. Bench figures are from
+Figures come from commit `d656662`. Bench figures are from
 `signoff run signoff/mlse_cluster.toml --only lock,design,bench`; layout figures
 are from the runs named, recorded in [runs/runs.rst](runs/runs.rst).
 
@@ -48,13 +48,14 @@ Closed at this commit:
 - bit-exact reference model in `model/` with its unit tests, and the test cases that it writes in `tests/cases/`
 - full RTL in `rtl/`, with the macro models in `tb/macros/`
 - self-checking testbench `tb/mlse_tb.sv`: all eleven runs pass on the RTL at both levels
+- mutants: 26 of 30 and 15 of 20 in control logic at the top, and the engine's draw passes; the survivors are listed in `doc/verification.rst`
 - synthesis, floorplan and placement of both levels, with the floorplan and scan check
 
 Open:
-- mutants: 23 of 30 caught at the top (26 needed) in the last run, listed in `signoff/pending`
 - throughput goal (4,500 against 5,990), listed in `signoff/pending`
 - hold repair, scan stitching, clock trees, routing, the top power grid, GDS and the full sign-off run
-- the top's tap cells, which are most of its placed instances
+- the top's tap cells, which are 12,548 of its 32,590 placed instances
+- coverage, which is turned on in CI at RTL freeze
 
 ## Use
 
@@ -66,7 +67,7 @@ The test command is `bash .ci/run`. It runs the model's tests, checks that the
 cases are current, runs `signoff` on both levels for the lock, the design
 description, the bench and mutants, places the engine, runs the early sign-off
 on the placed engine and on the top's netlist, and checks the floorplan and
-scan targets, including a run on a deliberately turned macro that must fail.
+scan targets, including a run on a deliberately turned macro that must fail. In a fresh clone it took about 21 minutes.
 
 | make target | what it builds |
 |---|---|
