@@ -68,16 +68,38 @@ stage = "layout"
 reason = "the floorplan replaces every flop but the reset synchronizers with a scan flop, and the chains are stitched after placement; the RTL ties the top's own scan_out bits low"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["g_engine*.u_engine.rst_n"]
+reason = "the raw core reset goes to each engine's rst_n pin, behind which the engine's own two-flop reset synchronizer takes it; the engine's sign-off judges that synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "frst_n"]
-reason = "each raw reset only sets its domain's two-flop reset synchronizer"
+reason = "inside the top each raw reset only sets its domain's two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset*reset", "u_update_send*req", "u_update_receive*ack", "u_update_receive*need_taps", "u_status_send*req", "u_status_receive*ack"]
-reason = "the core-in-reset flag and the four-phase request and acknowledge of the update word and the status mirror, each through a two-flop synchronizer"
+from = ["core_reset", "need_taps", "u_update_receive.req", "u_update_receive.ack", "status_req", "status_ack"]
+reason = "the core-in-reset flag into fclk, the update's four-phase request and acknowledge with the reload request, and the status mirror's request and acknowledge, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_update_send*word", "u_status_send*word"]
-reason = "a held word changes only while request and acknowledge are both low, and is taken after the synchronized request rises"
+from = ["u_update_receive.word", "status_word"]
+to = ["held_word", "fabric_status"]
+reason = "a held word changes only while its request and acknowledge are both low, and is taken after the synchronized request rises"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the slave takes single transfers only and ignores burst and protection; htrans[1] alone tells an active transfer from IDLE and BUSY (Interface, Register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[6]", "hwdata[7]", "hwdata[14]", "hwdata[15]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register has a field in these bits; writes to them are ignored (Interface, Register map)"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]", "hresp"]
+reason = "no register has a field above bit 23, so those read bits are always 0, and every transfer ends OKAY (Interface, Register map)"
