@@ -53,22 +53,21 @@ set_input_delay {*}$fabric -min 0 $bus_inputs
 set_output_delay {*}$fabric -max 1250 $bus_outputs
 set_output_delay {*}$fabric -min 0 $bus_outputs
 
-# scan: the last chain is the fclk chain, every other one runs on clk
+# scan: in functional mode scan_en is 0, so no scan_in pin reaches a register
+# and no scan_out pin carries a function. The pins keep their clocks, with no
+# delay outside the cluster, so that their paths are still timed and their hold
+# repaired; their budgets are those of shift mode, where they are used. The
+# last chain is the fclk chain, every other one runs on clk
 set fabric_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
-set core_scan_in {}
-set core_scan_out {}
+set core_scan {}
 for {set chain 0} {$chain < $fabric_chain} {incr chain} {
-  lappend core_scan_in "scan_in\[$chain\]"
-  lappend core_scan_out "scan_out\[$chain\]"
+  lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 550 [get_ports $core_scan_in]
-set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 550 [get_ports $core_scan_out]
-set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$fabric -max 1250 [get_ports "scan_in\[$fabric_chain\]"]
-set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
-set_output_delay {*}$fabric -max 1250 [get_ports "scan_out\[$fabric_chain\]"]
-set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
+set fabric_scan [list "scan_in\[$fabric_chain\]" "scan_out\[$fabric_chain\]"]
+foreach {scan clock} [list $core_scan $core $fabric_scan $fabric] {
+  set_input_delay {*}$clock 0 [get_ports [lsearch -all -inline $scan scan_in*]]
+  set_output_delay {*}$clock 0 [get_ports [lsearch -all -inline $scan scan_out*]]
+}
 
 # the flow leaves scan_en free for hold repair of the shift paths, but its own
 # paths are not timed there. Sign-off holds it in both modes, and as an input of

@@ -96,6 +96,19 @@ load it with 5 fF.
      - ``fclk``
      - 1.25 ns
      - 1.25 ns
+   * - ``scan_in``, ``scan_out``, in ``shift``
+     - ``clk``; ``fclk`` for the last chain
+     - 550 ps; 1.25 ns
+     - 550 ps; 1.25 ns
+   * - ``scan_in``, ``scan_out``, in ``func``
+     - as in ``shift``
+     - 0
+     - 0
+
+In ``func`` the scan pins carry no function: ``scan_en`` is 0, so no
+``scan_in`` pin reaches a register, and ``scan_out`` is not observed. They keep
+their clocks there with no delay outside the cluster, so that their paths are
+still timed, and take their budgets in ``shift``, where they are used.
 
 Resets
 ------
@@ -198,7 +211,10 @@ The chains are stitched by location after global placement. The flops of one
 clock are split into as many strips across the port edge as that clock has
 chains. Each chain runs away from the scan pins in one half of its strip, in
 rows of 2.16 um taken alternately in each direction, and comes back in the
-other half, so that both of its ends lie near the pins. Every scan flop
+other half, so that both of its ends lie near the pins. The first and last
+places of each top chain go to the flops of the free clock tree nearest them,
+because the scan pins' budgets count from that tree's mean arrival and a gated
+branch may stand off it. Every scan flop
 (``SDFH``) has only an inverting output, so each stage inverts. A chain never
 ends on the first stage of a synchronizer. Each ``scan_in`` pin has its own
 buffer, and each ``scan_out`` pin is driven through the buffer that carried

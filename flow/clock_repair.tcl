@@ -8,7 +8,7 @@ estimate_parasitics -placement
 # repair against the propagated clocks, hold at FF with a margin
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100 -verbose
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100 -verbose}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -21,7 +21,7 @@ write_timing_reports grt_before_repair
 # the incremental router stopped on this block with GRT-0228
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations $rounds -congestion_report_file $build/reports/grt_congestion_repair.rpt \

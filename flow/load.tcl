@@ -66,6 +66,20 @@ proc load_stage {db {tree_built 0}} {
   set_routing_layers -signal [dict get $routing_layers signal] -clock [dict get $routing_layers clock]
 }
 
+# the platform's list of barred cells takes the delay cells with the other xp
+# cells. Where a level names them in hold_cells, hold repair alone may use them,
+# since one delay cell does the work of two or three buffers in less area
+proc with_hold_cells {script} {
+  global hold_cells
+  if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+  }
+  uplevel 1 $script
+  if {[info exists hold_cells]} {
+    set_dont_use $hold_cells
+  }
+}
+
 # check_setup, with two expected findings: the asynchronous inputs carry a bound
 # instead of an input delay, and until the chains are stitched the scan-in pins
 # stay open and a block's scan outputs have no arc

@@ -49,6 +49,9 @@ set async_inputs {rst_n frst_n}
 set scan_chain_ports {clk {24 25 26 27} fclk {28}}
 set scan_axis x
 set scan_chain_max 1500
+# each chain begins and ends on a flop of the free clock tree, whose mean
+# arrival the scan ports' budgets count from
+set scan_free_ends 1
 
 # power grid
 set power_grid 1

@@ -24,7 +24,12 @@ set clock_balance_port clk
 set clock_max_wire_length 100
 set clock_trunk_step 40
 
-# repair after the tree, with the engine's setup margin
+# repair after the tree, with the engine's setup margin. Hold repair may use
+# the slow-flavour delay cells: in the first routed pass 6,078 hold buffers,
+# mostly x2 buffers on shift paths, raised the collector's cell density from
+# 61% after the tree to 79%, where the detailed router left most of its
+# violations
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 10
 set setup_margin 25
 set eco_margin 5
@@ -39,11 +44,12 @@ set layer_adjustments {M2 0.2 M3 0.15 M4 0.05 M5 0.1 M6 0.05 M7 0.05}
 set global_router_args {-allow_congestion}
 set global_route_rounds 15
 
-# detailed routing. The spine's congestion left about 3,000 violations after
-# eight rounds, falling by 4% a round, so the first pass stops there and takes
-# no ECO
-set route_end_iteration 8
-set eco_enabled 0
+# detailed routing. In the first routed pass the spine's congestion left about
+# 3,000 violations after eight rounds, falling by 4% a round; with the hold
+# repair in delay cells the collector's density fell from 79% to 73%. The
+# router stops after twelve rounds, and the ECO stage follows
+set route_end_iteration 12
+set eco_enabled 1
 
 # finishing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

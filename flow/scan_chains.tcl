@@ -149,6 +149,40 @@ proc connect_scan_in {port inst} {
   $buffer setPlacementStatus PLACED
 }
 
+proc is_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the first and last flops of a chain meet the scan ports, whose budgets count
+# from the mean clock arrival of the free registers; a gated branch may stand
+# off that mean, so the free flops nearest each end take the end places
+proc free_chain_ends {chain} {
+  for {set index 0} {$index < [llength $chain]} {incr index} {
+    set inst [lindex $chain $index]
+    if {![is_gated $inst]} {
+      set chain [linsert [lreplace $chain $index $index] 0 $inst]
+      break
+    }
+  }
+  for {set index [expr {[llength $chain] - 1}]} {$index > 0} {incr index -1} {
+    set inst [lindex $chain $index]
+    if {![is_gated $inst] && ![is_sync_first_stage $inst]} {
+      set chain [linsert [lreplace $chain $index $index] end $inst]
+      break
+    }
+  }
+  return $chain
+}
+
 proc is_sync_first_stage {inst} {
   return [regexp {sync\.stage(\[\d+\])?\$} [$inst getName]]
 }
@@ -172,6 +206,9 @@ proc stitch_scan_chains {chain_ports axis chain_max report} {
     foreach chain $chains index $ports {
       if {[llength $chain] > $chain_max} {
         error "scan: chain $index has [llength $chain] flops, more than $chain_max"
+      }
+      if {[info exists ::scan_free_ends] && $::scan_free_ends} {
+        set chain [free_chain_ends $chain]
       }
       if {[is_sync_first_stage [lindex $chain end]]} {
         set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]

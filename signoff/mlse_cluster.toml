@@ -9,9 +9,12 @@ synth = "build/mlse_cluster/1_synth.v"
 odb = "build/mlse_cluster/6_final.odb"
 gds = "build/mlse_cluster/6_final.gds"
 
-# scan ports are registered at both ends; the fclk chain has the AHB-Lite budget
+# scan ports are registered at both ends in shift mode, where they are used;
+# in functional mode they carry no function and the SDC gives them no outside
+# delay. The fclk chain has the AHB-Lite budget
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
