@@ -89,3 +89,12 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 1,608 after global routing
      - 2,729 router violations
      - 437,083 instances with fill
+   * - 08_engine_eco_signoff
+     - engine
+     - GDS, sign-off run passes
+     - +12.0
+     - 0
+     - +3.9
+     - 0
+     - 0 (router check and deck)
+     - 63,202 placed cells, 55.6 mW, IR 0.590%
