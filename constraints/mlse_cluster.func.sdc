@@ -54,10 +54,10 @@ set_output_delay {*}$fabric -max 1250 $bus_outputs
 set_output_delay {*}$fabric -min 0 $bus_outputs
 
 # scan: in functional mode scan_en is 0, so no scan_in pin reaches a register
-# and no scan_out pin carries a function. The pins keep their clocks, with no
-# delay outside the cluster, so that their paths are still timed and their hold
-# repaired; their budgets are those of shift mode, where they are used. The
-# last chain is the fclk chain, every other one runs on clk
+# and no scan_out pin carries a function. The pins keep a nominal 100 ps
+# outside the cluster on their clocks, so that their paths are still timed and
+# their hold repaired; their budgets are those of shift mode, where they are
+# used. The last chain is the fclk chain, every other one runs on clk
 set fabric_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan {}
 for {set chain 0} {$chain < $fabric_chain} {incr chain} {
@@ -65,8 +65,12 @@ for {set chain 0} {$chain < $fabric_chain} {incr chain} {
 }
 set fabric_scan [list "scan_in\[$fabric_chain\]" "scan_out\[$fabric_chain\]"]
 foreach {scan clock} [list $core_scan $core $fabric_scan $fabric] {
-  set_input_delay {*}$clock 0 [get_ports [lsearch -all -inline $scan scan_in*]]
-  set_output_delay {*}$clock 0 [get_ports [lsearch -all -inline $scan scan_out*]]
+  set scan_inputs [get_ports [lsearch -all -inline $scan scan_in*]]
+  set scan_outputs [get_ports [lsearch -all -inline $scan scan_out*]]
+  set_input_delay {*}$clock -max 100 $scan_inputs
+  set_input_delay {*}$clock -min 0 $scan_inputs
+  set_output_delay {*}$clock -max 100 $scan_outputs
+  set_output_delay {*}$clock -min 0 $scan_outputs
 }
 
 # the flow leaves scan_en free for hold repair of the shift paths, but its own

@@ -102,13 +102,14 @@ load it with 5 fF.
      - 550 ps; 1.25 ns
    * - ``scan_in``, ``scan_out``, in ``func``
      - as in ``shift``
-     - 0
-     - 0
+     - 100 ps
+     - 100 ps
 
 In ``func`` the scan pins carry no function: ``scan_en`` is 0, so no
 ``scan_in`` pin reaches a register, and ``scan_out`` is not observed. They keep
-their clocks there with no delay outside the cluster, so that their paths are
-still timed, and take their budgets in ``shift``, where they are used.
+their clocks there with a nominal 100 ps outside the cluster, so that their
+paths are still timed, and take their budgets in ``shift``, where they are
+used.
 
 Resets
 ------

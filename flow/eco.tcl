@@ -16,7 +16,7 @@ set corners {SS FF TT}
 # the second pass takes the routed first pass in a session of its own and
 # mends the hold that the rerouting moved
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
-set last_pass 2
+set last_pass [expr {[info exists eco_passes] ? $eco_passes : 2}]
 set input [expr {$pass == 1 ? "5_2_route" : "5_3_eco_routed"}]
 set output [expr {$pass < $last_pass ? "5_3_eco_routed" : "5_3_eco"}]
 read_db $build/$input.odb

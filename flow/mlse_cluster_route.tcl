@@ -50,6 +50,9 @@ set global_route_rounds 15
 # router stops after twelve rounds, and the ECO stage follows
 set route_end_iteration 12
 set eco_enabled 1
+# each ECO pass routes again over the violations that the router left, so the
+# top takes one pass
+set eco_passes 1
 
 # finishing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

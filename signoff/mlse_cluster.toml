@@ -10,13 +10,19 @@ odb = "build/mlse_cluster/6_final.odb"
 gds = "build/mlse_cluster/6_final.gds"
 
 # scan ports are registered at both ends in shift mode, where they are used;
-# in functional mode they carry no function and the SDC gives them no outside
-# delay. The fclk chain has the AHB-Lite budget
+# in functional mode they carry no function and keep a nominal 100 ps outside
+# the cluster. The fclk chain has the AHB-Lite budget
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # shift mode keeps the functional budgets
 [[timing.port]]
