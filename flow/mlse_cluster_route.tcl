@@ -45,13 +45,13 @@ set global_router_args {-allow_congestion}
 set global_route_rounds 15
 
 # detailed routing. In the first routed pass the spine's congestion left about
-# 3,000 violations after eight rounds, falling by 4% a round; with the hold
-# repair in delay cells the collector's density fell from 79% to 73%. The
-# router stops after twelve rounds, and the ECO stage follows
+# 3,000 violations after eight rounds, falling by 4% a round. With the hold
+# repair in delay cells the collector's density fell from 79% to 73%, and the
+# second pass fell from 18,362 violations to about 2,000 in ten rounds, then
+# by a quarter a round. The router stops after twelve rounds, and the ECO
+# stage's own routing, in one pass, goes on over what it left
 set route_end_iteration 12
 set eco_enabled 1
-# each ECO pass routes again over the violations that the router left, so the
-# top takes one pass
 set eco_passes 1
 
 # finishing
