@@ -565,6 +565,16 @@ about 97 ps at FF, so the top's launch at the outer columns still meets it
 without buffers. The figures of each run are in the clock tree stage's balance
 report.
 
+Hold repair after the tree may use the slow-flavour delay cells ``HB1xp67``
+to ``HB4xp67``, which the platform's list of barred cells takes with the other
+``xp`` cells; setup repair never sees them. Most hold repairs are on shift
+paths between neighbouring flops on different leaves, and one delay cell
+replaces two or three x2 buffers there. With plain buffers, 6,078 of them
+raised the cell density next to the collector's order entries from 61% after
+the tree to 79%, where the detailed router left most of its violations (run
+record 07_cluster_routed); with delay cells it is 3,946 cells and 73% (run
+record 09_cluster_second_pass).
+
 The ``fclk`` tree is small and local. It enters with the AHB-Lite pins and
 drives the slave, the registers and the fabric side of the synchronizers in
 the spine above that channel.

@@ -98,3 +98,12 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 0
      - 0 (router check and deck)
      - 63,202 placed cells, 55.6 mW, IR 0.590%
+   * - 09_cluster_second_pass
+     - top
+     - detailed routing; cut off in the ECO stage
+     - -370.5 (global routing)
+     - not kept
+     - -28.9 (global routing)
+     - 1,490 after global routing
+     - 803 router violations
+     - 28,794 instances after global routing
