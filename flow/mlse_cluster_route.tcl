@@ -48,10 +48,13 @@ set global_route_rounds 15
 # 3,000 violations after eight rounds, falling by 4% a round. With the hold
 # repair in delay cells the collector's density fell from 79% to 73%, and the
 # second pass fell from 18,362 violations to about 2,000 in ten rounds, then
-# by a quarter a round. The router stops after twelve rounds, and the ECO
-# stage's own routing, in one pass, goes on over what it left
+# by a quarter a round. The router stops after twelve rounds. Its last five
+# rounds take 15 to 27 minutes each over the collector's order entries, where
+# most of what is left lies, and the ECO stage's own routing would repeat them,
+# so the top goes on without an ECO until its detailed routing is clean; with
+# the ECO on, one pass goes on over what the router left
 set route_end_iteration 12
-set eco_enabled 1
+set eco_enabled 0
 set eco_passes 1
 
 # finishing

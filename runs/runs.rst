@@ -107,3 +107,21 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 1,490 after global routing
      - 803 router violations
      - 28,794 instances after global routing
+   * - 10_rebuild (engine)
+     - engine
+     - GDS, sign-off run passes
+     - +12.0
+     - 0
+     - +3.9
+     - 0
+     - 0 (router check and deck)
+     - 63,202 placed cells, 55.6 mW, IR 0.590%
+   * - 10_rebuild (top)
+     - top
+     - GDS; ECO stage off
+     - -6.8
+     - -10.1
+     - -7.3
+     - 1,468 after global routing
+     - 654 router violations
+     - 27,696 instances, 439,758 with fill
