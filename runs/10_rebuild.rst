@@ -95,5 +95,60 @@ leaves 654 router violations against 2,729.
 Sign-off of the top
 -------------------
 
-``signoff run signoff/mlse_cluster.toml -j 8 --record`` on this GDS had not
-ended when this record was first written; its result follows in this record.
+``signoff run signoff/mlse_cluster.toml -j 8 --record`` on this GDS, 5,306 s
+to the end of the DRC deck. The pending rows that it read were those of run
+07; they are replaced with this run's figures.
+
+.. code-block:: text
+
+   PASS  lock design size structure equiv crossings coverage parasitics bench corners grid
+         constrained exceptions sdc gatesim power ir rtl mutants levels
+   FAIL  macros       lef/mlse_engine: 1 differences from the LEF that the layout was made with: the obstructions on M6
+   OPEN  electrical   slew/func/SS: 59 pins over; worst u_spine/res_data[135]$_DFF_P_/D 0.9304 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.0068 ns, u_collector/request_pointer[1] to u_collector/engine_parity[3]; 2 of 12601 endpoints miss
+                      hold/func/FF: -0.007269 ns, u_collector/read_select[45] to u_collector/g_order[0].value[17]/SI; 6 of 12595 miss
+                      hold/func/SS: -0.001853 ns, u_deskew/history_b[4][35] to u_spine/engine_lane_b[101]/SI; 3 miss
+   OPEN  clocks       slew/func/TT: 144.1 ps (at most 60), u_feed/u_fifo.g_entry[3].value[97]/CLK; 742 of 5779 pins over
+   OPEN  routing      4 of 28 items passed (cut shorts, cut spacing, end-of-line keep-out on M2 to M6, over the collector)
+   OPEN  lvs          shorts: 46 shorts, most among the collector's order-entry clock nets
+   OPEN  drc          3 of 9 items passed (M4.S.2: 38, M4.AUX.3: 4, M4.S.1: 4, M5.S.2: 4, V4.S: 4, V6.S: 1), all at x 237 to 248 um, y 205 to 213 um
+   OPEN  goals        bench_pairs_per_kcycle: 4500 (at least 5990)
+   figures: power_mw=339.12 setup_slack_ns=-0.0068 hold_slack_ns=-0.007269 wire_length_um=2.8015e+05 synth_cells=19207
+   SIGNOFF FAIL mlse_cluster (not signed off): 21 passed; failed: macros; open: routing, drc, lvs, slack, clocks, electrical, goals
+
+The macros failure comes from the early views: sign-off compares the engine's
+final abstract with the one that the layout was made with. The IR drop
+passes with the bumps as sources.
+
+The project's own checks on the rebuilt top and both final netlists:
+
+.. code-block:: text
+
+   make check-targets-cluster
+   PASS slvt_share: 39 SLVT of 27696 instances (0.1%), at most 32%
+   PASS channels: 4 channels of 10.04 to 10.04 um and a spine of 11.88 um, at most 12 um
+   PASS bands: no top-level M6 shape in the 32 bands of 4.0 um over 6 engines, across the die
+   FAIL driver_spacing: 14 clock drivers of x8 or more, pairs closer than 20 um: 16, the closest 0.38 um apart (wire3544 and wire3549)
+   make scan-shift-cluster
+   PASS trace mlse_cluster: 29 chains, 38349 scan flops, longest 1400 (limit 1500)
+   PASS simulation mlse_cluster: 0 of 29 chains wrong (limit 0)
+   make flat-timing
+   FAIL flat func SS setup: WNS -6.8 ps, TNS -10.1 ps, worst across the engine boundary 156.9 ps
+   FAIL flat func SS hold:  WNS -1.9 ps, TNS -3.0 ps
+   PASS flat func FF setup: WNS 284.8 ps
+   FAIL flat func FF hold:  WNS -7.3 ps, TNS -19.2 ps, worst across the engine boundary -6.6 ps
+   PASS flat shift SS setup: WNS 41.9 ps;  PASS flat shift FF setup: WNS 284.8 ps
+   FAIL flat shift SS hold: WNS -1.9 ps;   FAIL flat shift FF hold: WNS -7.3 ps
+   make reset-x-gates
+   PASS reset_x: 0 unknown control outputs (limit 0) in 1787 clk and 795 fclk cycles after release
+   make check-clock-ir
+   PASS clock_ir VDD: drop 10.58 mV (1.51%) at g_engine[2].u_engine/clkbuf_macro_2, top 7.27 mV plus engine 3.30 mV, at most 1.6%
+   PASS clock_ir VSS: rise 10.56 mV (1.51%) at g_engine[0].u_engine/clkbuf_macro_4, top 7.13 mV plus engine 3.43 mV, at most 1.6%
+   make ir-maps
+   mlse_cluster VDD drop 0 to 7.274 mV (1.039% of 0.7 V at TT), mlse_cluster VSS rise 0 to 7.132 mV (1.019%)
+   mlse_engine VDD drop 0 to 3.996 mV (0.571%), mlse_engine VSS rise 0 to 4.133 mV (0.590%)
+
+The top's IR maps are ``runs/cluster_ir_vdd.png`` and ``runs/cluster_ir_vss.png``;
+the engine's maps are unchanged from run 08. The clock driver spacing failure
+at the top is among buffers named ``wire*``, which repair placed on long clock
+nets; which nets they drive was not read in this run.

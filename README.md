@@ -30,18 +30,18 @@ listed in [runs/runs.rst](runs/runs.rst).
 |---|---|---|---|
 | core clock, engine | 900 MHz at SS, 5% OCV, 33 ps setup uncertainty | setup +12.0 ps, sign-off, extracted | 10 |
 | hold, engine | FF, 8 ps uncertainty | +3.9 ps, sign-off, extracted | 10 |
-| core clock, top | as above | setup -6.8 ps at SS, flow's report, extracted | 10 |
-| hold, top | as above | -7.3 ps at FF after 3,255 hold cells, flow's report, extracted | 10 |
-| clock slew | 60 ps at TT (sign-off) | engine 56.0 ps | 10 |
+| core clock, top | as above | setup -6.8 ps at SS, sign-off and flat timing, extracted | 10 |
+| hold, top | as above | -7.3 ps at FF after 3,255 hold cells, sign-off, extracted | 10 |
+| clock slew | 60 ps at TT (sign-off) | engine 56.0 ps; top 144.1 ps on 742 of 5,779 pins (open) | 10 |
 | throughput | 6 pairs per cycle (goal 5,990 per 1,000 cycles) | 4,500 per 1,000 cycles with six engines (open) | bench |
 | latency | at most 1,200 cycles at or below the rated load | 1,015 cycles worst (run `slow`), 790 at the rated load | bench |
 | engine size | about 30,000 instances, ceiling 60,000 | 55,640 cells synthesized, 63,202 placed cells | 10 |
 | top size | about 13,000 instances, ceiling 26,000 | 27,696 instances before fill, 3,283 of them taps | 10 |
-| SLVT share | at most 32% of instances | engine 1.0%, top 0.2% of instances with fill | 10 |
+| SLVT share | at most 32% of instances | engine 1.0%, top 0.1% (`make check-targets-*`) | 10 |
 | engine outline | about 1.6:1, 46% starting utilization | core 120.42 x 194.40 um (1.61:1), 45.6% | 10 |
 | top channels | at most 12 um | spine 11.88 um, channels 10.04 um | 06 |
 | static IR, engine share | 0.6% at virus power (3% per rail at 1.25 x virus power, shared) | 0.590% (VSS), estimate: SRAM power as specified | 10 |
-| static IR, top share | 1.8% at virus power | not yet read from the rebuilt top; 1.31% at the engine pins by the flow's own estimate | 10 |
+| static IR, top share | 1.8% at virus power | VDD 1.039%, VSS 1.019% (`make ir-maps`); clock-buffer drop over both levels 1.51% against 1.6% | 10 |
 | scan | chains of one clock, at most 1,500 flops | engine 4 chains of at most 1,358; top 4 clk chains of at most 1,400 and one fclk chain of 176 | 10 |
 | coverage | 90% lines and branches | engine 100% and 100%, top 99.83% and 99.57% | 05 |
 
@@ -75,7 +75,8 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
 - top clock driver spacing: 16 pairs of clock drivers of x8 or more closer than 20 um, the closest 0.38 um apart, among the buffers of the clock port's net and the engines' trunk (`make check-targets-cluster`, run 10)
 - throughput goal, 4,500 against 5,990
 - flat timing in shift mode holds the scan flops' SE pins rather than the port, because OpenSTA passes no edge through a clock gate whose test enable is held at 1
-- the top's sign-off run on the rebuilt layout (run 10) had not ended at this commit; the pending rows still hold the figures of run 07
+- the top's sign-off run (run 10): macros fails (the layout was made with the engine's abstract from before its ECO stage, which differs in M6 obstructions), and routing, DRC, LVS (46 shorts), slack, clock slew (144.1 ps at TT against 60) and data slew (0.93 ns against 0.32) are open; 21 groups pass, IR drop among them
+- flat timing of the cluster (run 10): setup -6.8 ps at SS, hold -7.3 ps at FF in both modes
 
 ## Use
 
