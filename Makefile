@@ -241,7 +241,7 @@ engine-grt: $(ENGINE)/5_1_grt.odb
 engine-route: $(ENGINE)/5_3_eco.odb
 engine-final: $(ENGINE)/6_final.gds
 
-$(eval $(call backend,$(CLUSTER),mlse_cluster,$(CLUSTER_BLOCKS),$(ENGINE)/6_final.gds,$(CELL_LEFS) $(SRAM_LEFS) $(ENGINE_VIEWS).lef,$(ENGINE_VIEW_LIBS) flow/clock_balance.tcl,flow/clock_balance.tcl))
+$(eval $(call backend,$(CLUSTER),mlse_cluster,$(CLUSTER_BLOCKS),$(ENGINE)/6_final.gds,$(CELL_LEFS) $(SRAM_LEFS) $(ENGINE_VIEWS).lef,$(ENGINE_VIEW_LIBS) flow/clock_balance.tcl flow/clock_slew.tcl flow/clock_procs.tcl,flow/clock_balance.tcl))
 
 .PHONY: top-cts top-grt top-route top-final
 top-cts: $(CLUSTER)/4_cts.odb

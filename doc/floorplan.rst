@@ -556,6 +556,18 @@ of each outer column through a chain of repeaters no more than 40 um apart.
 The long nets of the port and the trunk are then buffered. Unbuffered, the
 root's input had 290 ps of slew, and a single trunk wire of 135 um read about
 150 ps slower from the global routes than its estimate from the placement.
+The same repair also buffers long leaves behind the clock gates of the FIFO
+entries and of ``fclk``. It takes buffers of any size: run record 10_rebuild
+found 16 pairs of x8 and larger clock drivers closer than the clock-driver
+spacing rule, the closest 0.38 um apart, and in the builds of run record
+11_final_views the repair put 13 or 14 such buffers on leaves, three of them
+within 1 um of each other on the gated leaves of one dealer FIFO, against two
+on the port's chain.
+The buffers that chain from the port towards the root buffer and the trunk
+keep their size, since the engines' early clock needs them strong, and they
+stand a wire length apart; the stage stops if two of them of x8 or more stand
+closer than 20 um. Every other repair buffer of x8 or more takes ``BUFx6f``,
+the tree's largest buffer.
 
 The engines' registers then see the clock about 10 ps before the top's free
 registers at FF in the middle column and about 65 ps after them in the outer
@@ -578,6 +590,24 @@ record 09_cluster_second_pass).
 The ``fclk`` tree is small and local. It enters with the AHB-Lite pins and
 drives the slave, the registers and the fabric side of the synchronizers in
 the spine above that channel.
+
+Clock slew
+~~~~~~~~~~
+
+Sign-off holds every register clock pin to 60 ps at TT, a corner that the
+tree builder does not load and a bound that it does not aim at. After the
+balancing, the top's leaves are mended on the placement's estimates at TT in
+a stage of their own (``flow/clock_slew.tcl``): the driver of a pin over 55 ps
+takes the tree's next buffer, and a leaf buffer already at ``BUFx6f`` gets a
+copy beside it, fed from the same net, which takes the half of its sinks away
+from it along the longer side of their box, in up to three rounds. The margin
+of 5 ps is for routing. A copy rather than a buffer behind the leaf keeps the
+number of buffers between each register and the root: in a trial with the
+buffer behind the leaf, cascaded over the rounds, hold at FF after global
+routing fell from -32 ps to -118 ps. No driver grows beyond ``BUFx6f``, so the
+spacing rule stays out of reach. The engines' ``clk`` pins on the trunk are
+left as they are, since the trunk sets when the engines' registers see the
+clock. The routed engine mends its own clock pins in its ECO stage.
 
 Clock driver spacing
 ~~~~~~~~~~~~~~~~~~~~

@@ -279,6 +279,13 @@ the only flops without scan. Each engine has its own synchronizer on its
 within one cycle of the top. The behaviour of each reset alone, with its
 minimum length, is given in the interface specification.
 
+No two clock buffers or inverters of drive x8 or more stand closer than 20 um,
+centre to centre, in either level. Clock drivers switch on every cycle, and
+large ones bunched together, most of all beside the SRAM columns that the
+virus load reads on every cycle, would put the densest heat and supply
+current of the block in one spot. The physical plan gives the drivers that
+the rule covers and the check that holds each level's clock tree to it.
+
 Test
 ----
 

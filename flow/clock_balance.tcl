@@ -221,9 +221,61 @@ if {[llength $xs]} {
 puts $report "[expr {[llength $xs]}] block clock pins on a trunk with $repeaters repeaters"
 
 # the port's net to the root buffer and the trunk runs half the die, with 290
-# ps of slew at the root buffer unbuffered
+# ps of slew at the root buffer unbuffered. The repair buffers that chain from
+# the port to the root buffer and the trunk may be of any size, since the
+# engines' early clock needs them strong and they stand a wire length apart.
+# Elsewhere the repair also buffers long leaves behind the clock gates, and in
+# run 10 it put x8 and larger buffers of neighbouring leaves side by side, 16
+# pairs closer than the clock-driver spacing rule; those take the tree's
+# largest buffer instead
 estimate_parasitics -placement
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
 repair_clock_nets -max_wire_length $clock_max_wire_length
+
+proc large_driver {master} {
+  expr {[regexp {^(?:BUF|INV)x(\d+)} [$master getName] -> drive] && $drive >= 8}
+}
+# the repair buffers reached from the port through repair buffers alone
+set port_chain {}
+set queue [list $root]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $existing [$inst getName]]} continue
+    if {![is_buffer [$inst getMaster]]} continue
+    dict set port_chain [$inst getName] 1
+    lappend queue [[$inst findITerm Y] getNet]
+  }
+}
+set leaf_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set swapped 0
+set chain_drivers {}
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]] || ![large_driver [$inst getMaster]]} continue
+  if {[dict exists $port_chain [$inst getName]]} {
+    lappend chain_drivers $inst
+  } else {
+    $inst swapMaster $leaf_buffer
+    incr swapped
+  }
+}
+puts $report "clock net repair: [dict size $port_chain] buffers from the port, [llength $chain_drivers] of them x8 or more; $swapped leaf repair buffers of x8 or more swapped to [$leaf_buffer getName]"
+foreach a $chain_drivers {
+  foreach b $chain_drivers {
+    if {[string compare [$a getName] [$b getName]] >= 0} continue
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    set distance [expr {hypot($ax - $bx, $ay - $by) / double($dbu)}]
+    if {$distance < 20.0} {
+      error [format "clock balance: port chain buffers %s and %s stand %.1f um apart" [$a getName] [$b getName] $distance]
+    }
+  }
+}
 
 detailed_placement
 check_placement -verbose
@@ -248,3 +300,8 @@ report_clock_skew > $build/reports/cts_skew.txt
 report_clock_latency > $build/reports/cts_latency.txt
 write_timing_reports cts
 write_db $build/4_1_cts.odb
+
+# clock slew at the typical corner, in a session of its own (flow/clock_slew.tcl)
+if {[info exists clock_slew_preroute]} {
+  exec openroad -no_init -no_splash -exit -threads [ord::thread_count] flow/clock_slew.tcl >@ stdout 2>@ stderr
+}

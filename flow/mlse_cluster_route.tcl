@@ -23,6 +23,10 @@ set clock_macro_pins {^clk$}
 set clock_balance_port clk
 set clock_max_wire_length 100
 set clock_trunk_step 40
+# sign-off holds clock pins to 60 ps at TT; in run 10 routing left 742 of
+# 5,779 over it, and the placement's estimates after the tree already put 465
+# over. Before routing, leaves are mended to 45 ps at TT on those estimates
+set clock_slew_preroute 55
 
 # repair after the tree, with the engine's setup margin. Hold repair may use
 # the slow-flavour delay cells: in the first routed pass 6,078 hold buffers,
