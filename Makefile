@@ -206,7 +206,7 @@ $(1)/route.hash: $(1)/5_1_grt.odb flow/detail_route.tcl flow/$(2)_route.tcl $(6)
 $(1)/5_2_route.odb: $(1)/route.hash
 	$$(call run,$(1),5_2_route,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD) flow/detail_route.tcl)
 
-$(1)/eco.hash: $(1)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/$(2)_route.tcl $(6) FORCE
+$(1)/eco.hash: $(1)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/clock_procs.tcl flow/$(2)_route.tcl $(6) FORCE
 	$$(hash)
 
 $(1)/5_3_eco.odb: $(1)/eco.hash

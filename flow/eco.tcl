@@ -34,6 +34,7 @@ set_dont_use $dont_use_cells
 set_platform_rc
 set_routing_layers -signal [dict get $routing_layers signal] -clock [dict get $routing_layers clock]
 set block [ord::get_db_block]
+source flow/clock_procs.tcl
 
 # extraction drops the router's patches from the database in memory, so it
 # runs in a session of its own
@@ -83,259 +84,167 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "eco: $swapped cells to SLVT"
 
-# the slew limits are met with a margin of 5%, because rerouting the touched
-# nets moves their slews by a few picoseconds
-set slew_margin 0.05
-
-# pins within the margin of their max_transition, as {pin limit} in ps
-proc slew_violators {} {
-  global slew_margin
-  utl::redirectStringBegin
-  report_check_types -max_slew -max_count 10000
-  set report [utl::redirectStringEnd]
-  set found {}
-  foreach line [split $report "\n"] {
-    if {![regexp {^\s*(\S+)\s+([-\d.]+)\s+[-\d.]+\s+([-\d.]+)\s+\((VIOLATED|MET)\)} $line -> name limit slack]} continue
-    if {$slack < $slew_margin * $limit} {
-      lappend found $name $limit
-    }
-  }
-  return $found
-}
-
-proc pin_slew {pin scene} {
-  set scenes [list [sta::find_scene $scene]]
-  set vertex [lindex [$pin vertices] 0]
-  expr {max([$vertex slew_scenes_string rise $scenes max 0 3], [$vertex slew_scenes_string fall $scenes max 0 3])}
-}
-
-proc driver_pin {net} {
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {[get_property $pin direction] eq "output"} {
-      return $pin
-    }
-  }
-  return ""
-}
-
-# the next whole drive strength of the same cell and flavour
-proc larger_master {master} {
-  if {![regexp {^(\w+?)x(\d*)(?:p(\d+))?f?_ASAP7_75t_(\w+)$} [$master getName] -> cell whole fraction vt]} {
-    return NULL
-  }
-  set drive [expr {($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0 : "0.$fraction")}]
-  set best NULL
-  foreach library [[ord::get_db] getLibs] {
-    foreach candidate [$library getMasters] {
-      if {![regexp "^${cell}x(\\d+)f?_ASAP7_75t_${vt}\$" [$candidate getName] -> size]} continue
-      if {$size > $drive && ($best eq "NULL" || $size < $best_size)} {
-        set best $candidate
-        set best_size $size
-      }
-    }
-  }
-  return $best
-}
-
-# a buffer of the given master takes over the sinks, placed at their centroid
-proc split_net {driver sinks master name} {
-  set block [ord::get_db_block]
-  set net [$driver getNet]
-  set buffer [odb::dbInst_create $block $master $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  $branch setSigType [$net getSigType]
-  set x 0
-  set y 0
-  foreach sink $sinks {
-    lassign [$sink getAvgXY] found sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
-    $sink disconnect
-    $sink connect $branch
-  }
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $net
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $branch
-    }
-  }
-  $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
+# a level whose detailed routing is left unfinished takes the setup swaps
+# alone, which keep its wires: the buffers and resized cells below would send
+# their nets and neighbours back through the router
+set buffering [expr {![info exists eco_routing] || $eco_routing}]
 set resized {}
 set added {}
-
-# drivers of nets over the slew limit move to SLVT first
-set drivers {}
-foreach {name limit} [slew_violators] {
-  set driver [driver_pin [get_nets -of_objects [get_pins $name]]]
-  if {$driver ne ""} {
-    dict set drivers [get_full_name $driver] [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  }
-}
-set moved 0
-foreach inst [dict values $drivers] {
-  set master [faster_flavour [$inst getMaster]]
-  if {$master ne "NULL"} {
-    $inst swapMaster $master
-    incr moved
-  }
-}
-puts "eco: [dict size $drivers] drivers of nets near the slew limit, $moved to SLVT"
-
-# where a Vt swap is not enough, a slow driver takes the next drive strength,
-# and a net whose slew comes from its wire gets a buffer for its far sinks,
-# those beyond three quarters of the limit
-set nets {}
-foreach {name limit} [slew_violators] {
-  set net [get_nets -of_objects [get_pins $name]]
-  if {[driver_pin $net] ne ""} {
-    dict set nets [get_full_name $net] [list $net $limit]
-  }
-}
-set index 0
-dict for {name entry} $nets {
-  lassign $entry net limit
-  set driver [driver_pin $net]
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  if {[pin_slew $driver SS] > $limit / 2} {
-    set master [larger_master [$inst getMaster]]
-    if {$master eq "NULL"} {
-      puts "eco: no larger master for [$inst getName] ([[$inst getMaster] getName])"
-      continue
-    }
-    puts "eco: [$inst getName] [[$inst getMaster] getName] to [$master getName] for slew on $name"
-    $inst swapMaster $master
-    dict set resized [$inst getName] $inst
-    continue
-  }
-  set far {}
-  foreach pin [get_pins -of_objects $net] {
-    if {$pin ne $driver && [pin_slew $pin SS] > 0.75 * $limit} {
-      lappend far [sta::sta_to_db_pin $pin]
-    }
-  }
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_[regsub {^.*_ASAP7_75t_} [[$inst getMaster] getName] {}]]
-  set buffer [split_net [sta::sta_to_db_pin $driver] $far $master [eco_name slew $index]]
-  puts "eco: [$buffer getName] ([$master getName]) takes [llength $far] far sinks of $name"
-  lappend added $buffer
-  incr index
-}
-
-# clock pins over the limit that sign-off sets at TT. A clock gate takes the
-# next size and a leaf buffer the tree's next buffer, but none grows beyond
-# the tree's largest, which keeps the clock driver spacing rule out of reach.
-# A leaf already at that size is split in two
-proc larger_clock_master {master} {
-  global clock_buffers
-  regexp {^(\w+)_ASAP7_75t_(\w+)$} [$master getName] -> cell vt
-  if {[string match ICG* $cell]} {
-    return [larger_master $master]
-  }
-  set sizes [lmap buffer $clock_buffers { regsub {_ASAP7_75t_\w+$} $buffer {} }]
-  set at [lsearch -exact $sizes $cell]
-  if {$at >= 0 && $at + 1 < [llength $sizes]} {
-    return [[ord::get_db] findMaster [lindex $sizes $at+1]_ASAP7_75t_$vt]
-  }
-  return NULL
-}
-
 set clock_slew_limit 60
-set clock_slew_target [expr {$clock_slew_limit * (1 - $slew_margin)}]
-set split {}
-set index 0
-for {set round 0} {$round < 2} {incr round} {
+if {$buffering} {
+  # the slew limits are met with a margin of 5%, because rerouting the touched
+  # nets moves their slews by a few picoseconds
+  set slew_margin 0.05
+
+  # pins within the margin of their max_transition, as {pin limit} in ps
+  proc slew_violators {} {
+    global slew_margin
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_count 10000
+    set report [utl::redirectStringEnd]
+    set found {}
+    foreach line [split $report "\n"] {
+      if {![regexp {^\s*(\S+)\s+([-\d.]+)\s+[-\d.]+\s+([-\d.]+)\s+\((VIOLATED|MET)\)} $line -> name limit slack]} continue
+      if {$slack < $slew_margin * $limit} {
+        lappend found $name $limit
+      }
+    }
+    return $found
+  }
+
+
+  # drivers of nets over the slew limit move to SLVT first
   set drivers {}
-  set worst 0
-  foreach pin [all_registers -clock_pins] {
-    set slew [pin_slew $pin TT]
-    set worst [expr {max($worst, $slew)}]
-    if {$slew <= $clock_slew_target} continue
-    set driver [driver_pin [get_nets -of_objects $pin]]
+  foreach {name limit} [slew_violators] {
+    set driver [driver_pin [get_nets -of_objects [get_pins $name]]]
     if {$driver ne ""} {
-      dict set drivers [get_full_name $driver] 1
+      dict set drivers [get_full_name $driver] [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     }
   }
-  puts [format "eco: clock round %d, worst clock pin %.1f ps at TT, %d drivers of pins over %.1f ps" \
-    $round $worst [dict size $drivers] $clock_slew_target]
-  if {![dict size $drivers]} break
-  foreach name [dict keys $drivers] {
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    set inst [$iterm getInst]
-    set master [larger_clock_master [$inst getMaster]]
+  set moved 0
+  foreach inst [dict values $drivers] {
+    set master [faster_flavour [$inst getMaster]]
     if {$master ne "NULL"} {
-      puts "eco: [$inst getName] [[$inst getMaster] getName] to [$master getName] for clock slew"
+      $inst swapMaster $master
+      incr moved
+    }
+  }
+  puts "eco: [dict size $drivers] drivers of nets near the slew limit, $moved to SLVT"
+
+  # where a Vt swap is not enough, a slow driver takes the next drive strength,
+  # and a net whose slew comes from its wire gets a buffer for its far sinks,
+  # those beyond three quarters of the limit
+  set nets {}
+  foreach {name limit} [slew_violators] {
+    set net [get_nets -of_objects [get_pins $name]]
+    if {[driver_pin $net] ne ""} {
+      dict set nets [get_full_name $net] [list $net $limit]
+    }
+  }
+  set index 0
+  dict for {name entry} $nets {
+    lassign $entry net limit
+    set driver [driver_pin $net]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[pin_slew $driver SS] > $limit / 2} {
+      set master [larger_master [$inst getMaster]]
+      if {$master eq "NULL"} {
+        puts "eco: no larger master for [$inst getName] ([[$inst getMaster] getName])"
+        continue
+      }
+      puts "eco: [$inst getName] [[$inst getMaster] getName] to [$master getName] for slew on $name"
       $inst swapMaster $master
       dict set resized [$inst getName] $inst
       continue
     }
-    if {[dict exists $split [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
-      puts "eco: [$inst getName] ([[$inst getMaster] getName]) is left as it is"
-      continue
-    }
-
-    # the sinks are halved along the longer side of their box, and the half
-    # away from the leaf gets the new buffer
-    set sinks {}
-    foreach sink [[$iterm getNet] getITerms] {
-      if {$sink ne $iterm} {
-        lassign [$sink getAvgXY] found x y
-        lappend sinks [list $sink $x $y]
+    set far {}
+    foreach pin [get_pins -of_objects $net] {
+      if {$pin ne $driver && [pin_slew $pin SS] > 0.75 * $limit} {
+        lappend far [sta::sta_to_db_pin $pin]
       }
     }
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    lassign [$iterm getAvgXY] found x y
-    set leaf [expr {$axis == 1 ? $x : $y}]
-    if {abs([lindex $sinks 0 $axis] - $leaf) > abs([lindex $sinks end $axis] - $leaf)} {
-      set far [lrange $sinks 0 [expr {$half - 1}]]
-    } else {
-      set far [lrange $sinks $half end]
-    }
-    set buffer [split_net $iterm [lmap sink $far { lindex $sink 0 }] [$inst getMaster] [eco_name clock $index]]
-    puts "eco: [$buffer getName] takes [llength $far] of [llength $sinks] sinks of [$inst getName]"
-    dict set split [$inst getName] 1
-    dict set split [$buffer getName] 1
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_[regsub {^.*_ASAP7_75t_} [[$inst getMaster] getName] {}]]
+    set buffer [split_net [sta::sta_to_db_pin $driver] $far $master [eco_name slew $index]]
+    puts "eco: [$buffer getName] ([$master getName]) takes [llength $far] far sinks of $name"
     lappend added $buffer
     incr index
   }
-}
 
-# each endpoint short of hold gets a buffer in front of its pin. The resized
-# clock buffers and the rerouting of their nets moved hold at FF by up to
-# 2 ps after extraction, so endpoints within 4 ps of it get one too
-set hold_pins {}
-set eco_hold_margin 4
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-  -slack_max $eco_hold_margin -scenes FF] {
-  set pin [get_property $path endpoint]
-  dict set hold_pins [get_full_name $pin] [sta::sta_to_db_pin $pin]
+  # clock pins over the limit that sign-off sets at TT. A clock gate takes the
+  # next size and a leaf buffer the tree's next buffer, but none grows beyond
+  # the tree's largest, which keeps the clock driver spacing rule out of reach.
+  # A leaf already at that size is split in two
+  set clock_slew_target [expr {$clock_slew_limit * (1 - $slew_margin)}]
+  set split {}
+  set index 0
+  for {set round 0} {$round < 2} {incr round} {
+    set drivers {}
+    set worst 0
+    foreach pin [all_registers -clock_pins] {
+      set slew [pin_slew $pin TT]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew <= $clock_slew_target} continue
+      set driver [driver_pin [get_nets -of_objects $pin]]
+      if {$driver ne ""} {
+        dict set drivers [get_full_name $driver] 1
+      }
+    }
+    puts [format "eco: clock round %d, worst clock pin %.1f ps at TT, %d drivers of pins over %.1f ps" \
+      $round $worst [dict size $drivers] $clock_slew_target]
+    if {![dict size $drivers]} break
+    foreach name [dict keys $drivers] {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      set inst [$iterm getInst]
+      set master [larger_clock_master [$inst getMaster]]
+      if {$master ne "NULL"} {
+        puts "eco: [$inst getName] [[$inst getMaster] getName] to [$master getName] for clock slew"
+        $inst swapMaster $master
+        dict set resized [$inst getName] $inst
+        continue
+      }
+      if {[dict exists $split [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        puts "eco: [$inst getName] ([[$inst getMaster] getName]) is left as it is"
+        continue
+      }
+
+      set buffer [split_leaf $iterm [eco_name clock $index]]
+      puts "eco: [$buffer getName] takes [expr {[llength [[[$buffer findITerm Y] getNet] getITerms]] - 1}] sinks of [$inst getName]"
+      dict set split [$inst getName] 1
+      dict set split [$buffer getName] 1
+      lappend added $buffer
+      incr index
+    }
+  }
+
+  # each endpoint short of hold gets a buffer in front of its pin. The resized
+  # clock buffers and the rerouting of their nets moved hold at FF by up to
+  # 2 ps after extraction, so endpoints within 4 ps of it get one too
+  set hold_pins {}
+  set eco_hold_margin 4
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin -scenes FF] {
+    set pin [get_property $path endpoint]
+    dict set hold_pins [get_full_name $pin] [sta::sta_to_db_pin $pin]
+  }
+  lassign $pass_buffer cell buffer_input buffer_output
+  set master [[ord::get_db] findMaster $cell]
+  set index 0
+  foreach iterm [dict values $hold_pins] {
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master [eco_name hold $index]]
+    set buffered [odb::dbNet_create $block [eco_name hold_net $index]]
+    $iterm disconnect
+    $iterm connect $buffered
+    [$buffer findITerm $buffer_input] connect $net
+    [$buffer findITerm $buffer_output] connect $buffered
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    incr index
+  }
+  puts "eco: $index hold buffers"
 }
-lassign $pass_buffer cell buffer_input buffer_output
-set master [[ord::get_db] findMaster $cell]
-set index 0
-foreach iterm [dict values $hold_pins] {
-  set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block $master [eco_name hold $index]]
-  set buffered [odb::dbNet_create $block [eco_name hold_net $index]]
-  $iterm disconnect
-  $iterm connect $buffered
-  [$buffer findITerm $buffer_input] connect $net
-  [$buffer findITerm $buffer_output] connect $buffered
-  lassign [$iterm getAvgXY] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend added $buffer
-  incr index
-}
-puts "eco: $index hold buffers"
 
 # new and resized cells are placed and routed in one pass. Only they may
 # move, since a moved cell would leave its wires, and every net on them is
