@@ -55,10 +55,11 @@ set global_route_rounds 15
 # by a quarter a round. The router stops after twelve rounds. Its last five
 # rounds take 15 to 27 minutes each over the collector's order entries, where
 # most of what is left lies, and the ECO stage's own routing would repeat them,
-# so the top goes on without an ECO until its detailed routing is clean; with
-# the ECO on, one pass goes on over what the router left
+# so until the top's detailed routing is clean its ECO only moves the cells of
+# failing setup paths to SLVT, which keeps every wire, and adds no buffer
 set route_end_iteration 12
-set eco_enabled 0
+set eco_enabled 1
+set eco_routing 0
 set eco_passes 1
 
 # finishing
