@@ -125,3 +125,21 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 1,468 after global routing
      - 654 router violations
      - 27,696 instances, 439,758 with fill
+   * - 11_final_views (engine)
+     - engine
+     - GDS, sign-off run passes
+     - +12.0
+     - 0
+     - +3.9
+     - 0
+     - 0 (router check and deck)
+     - 63,202 placed cells, 55.6 mW, IR 0.590%
+   * - 11_final_views (top)
+     - top
+     - GDS on the engine's final views; ECO with setup swaps alone
+     - +37.4
+     - 0
+     - -25.8
+     - 1,527 after global routing
+     - 249 router violations
+     - 28,198 instances, 438,450 with fill

@@ -11,38 +11,39 @@ the hardened 16-state Viterbi engine `mlse_engine`, each with seven SRAMs.
 ![routed engine, seven SRAMs in two columns](runs/engine_final.png)
 
 The design is **not signed off**. The engine passes every sign-off check
-(`SIGNOFF PASS`, run record 10, the same layout and figures as run 08). The top
-is routed to GDS with router violations left over the collector's order
-entries, and misses setup, hold and clock slew (run record 10).
+(`SIGNOFF PASS`, run record 11, the same layout and figures as runs 08 and 10).
+The top is built on the engine's final views and routed to GDS with 249 router
+violations left over the collector's order entries; it meets setup and misses
+hold, clock slew and data slew (run record 11).
 
 ![top, routed](runs/cluster_final.png)
 
 ## Targets and results
 
 Engine figures come from `signoff run signoff/mlse_engine.toml` on the engine
-rebuilt from the committed flow (run record 10; its figures equal those of run
-record 08). Top figures are from the same rebuild: the flow's own reports with
-estimated parasitics up to global routing, extracted ones after it, and its
-sign-off run. Bench figures are from the engine's sign-off run. All runs are
+rebuilt from the committed flow (run record 11; its figures equal those of run
+records 08 and 10). Top figures are from the same build, on the engine's final
+views: the flow's own reports with estimated parasitics up to global routing,
+extracted ones after it, and its sign-off run. Bench figures are from the engine's sign-off run. All runs are
 listed in [runs/runs.rst](runs/runs.rst).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, engine | 900 MHz at SS, 5% OCV, 33 ps setup uncertainty | setup +12.0 ps, sign-off, extracted | 10 |
-| hold, engine | FF, 8 ps uncertainty | +3.9 ps, sign-off, extracted | 10 |
-| core clock, top | as above | setup -6.8 ps at SS, sign-off and flat timing, extracted | 10 |
-| hold, top | as above | -7.3 ps at FF after 3,255 hold cells, sign-off, extracted | 10 |
-| clock slew | 60 ps at TT (sign-off) | engine 56.0 ps; top 144.1 ps on 742 of 5,779 pins (open) | 10 |
+| core clock, engine | 900 MHz at SS, 5% OCV, 33 ps setup uncertainty | setup +12.0 ps, sign-off, extracted | 11 |
+| hold, engine | FF, 8 ps uncertainty | +3.9 ps, sign-off, extracted | 11 |
+| core clock, top | as above | setup +37.4 ps at SS after 59 SLVT swaps, sign-off, extracted | 11 |
+| hold, top | as above | -25.8 ps at FF on 117 endpoints, -26.5 ps at SS, after 3,221 hold cells, sign-off, extracted (open) | 11 |
+| clock slew | 60 ps at TT (sign-off) | engine 56.0 ps; top 103.2 ps on 335 of 5,779 pins (open) | 11 |
 | throughput | 6 pairs per cycle (goal 5,990 per 1,000 cycles) | 4,500 per 1,000 cycles with six engines (open) | bench |
 | latency | at most 1,200 cycles at or below the rated load | 1,015 cycles worst (run `slow`), 790 at the rated load | bench |
-| engine size | about 30,000 instances, ceiling 60,000 | 55,640 cells synthesized, 63,202 placed cells | 10 |
-| top size | about 13,000 instances, ceiling 26,000 | 27,696 instances before fill, 3,283 of them taps | 10 |
-| SLVT share | at most 32% of instances | engine 1.0%, top 0.1% (`make check-targets-*`) | 10 |
-| engine outline | about 1.6:1, 46% starting utilization | core 120.42 x 194.40 um (1.61:1), 45.6% | 10 |
-| top channels | at most 12 um | spine 11.88 um, channels 10.04 um | 06 |
-| static IR, engine share | 0.6% at virus power (3% per rail at 1.25 x virus power, shared) | 0.590% (VSS), estimate: SRAM power as specified | 10 |
-| static IR, top share | 1.8% at virus power | VDD 1.039%, VSS 1.019% (`make ir-maps`); clock-buffer drop over both levels 1.51% against 1.6% | 10 |
-| scan | chains of one clock, at most 1,500 flops | engine 4 chains of at most 1,358; top 4 clk chains of at most 1,400 and one fclk chain of 176 | 10 |
+| engine size | about 30,000 instances, ceiling 60,000 | 55,640 cells synthesized, 63,202 placed cells | 11 |
+| top size | about 13,000 instances, ceiling 26,000 | 28,198 instances before fill, 3,283 of them taps | 11 |
+| SLVT share | at most 32% of instances | engine 1.0%, top 0.2% (`make check-targets-*`) | 11 |
+| engine outline | about 1.6:1, 46% starting utilization | core 120.42 x 194.40 um (1.61:1), 45.6% | 11 |
+| top channels | at most 12 um | spine 11.88 um, channels 10.04 um | 11 |
+| static IR, engine share | 0.6% at virus power (3% per rail at 1.25 x virus power, shared) | 0.590% (VSS), estimate: SRAM power as specified | 11 |
+| static IR, top share | 1.8% at virus power | VDD 1.039%, VSS 1.019% (`make ir-maps`); clock-buffer drop over both levels 1.51% against 1.6% | 11 |
+| scan | chains of one clock, at most 1,500 flops | engine 4 chains of at most 1,358; top 4 clk chains of at most 1,400 and one fclk chain of 176 | 11 |
 | coverage | 90% lines and branches | engine 100% and 100%, top 99.83% and 99.57% | 05 |
 
 The engine is twice its estimate because the ACS array alone needs 320 adders
@@ -54,29 +55,32 @@ the sign-off goal of 5,990 per 1,000 cycles, which assumes eight engines.
 ## Status
 
 RTL freeze: commit `3b2374c`. The routed runs of both levels (records 04 to
-10) called for no RTL change: the top's misses come from its routing in the
+11) called for no RTL change: the top's misses come from its routing in the
 spine, and its sign-off equivalence, bench and gate-level simulation pass.
 Any later RTL change needs a reason from a report, a review or a failing test;
 the collector's order entries, 64 entries of 23 bits in flops where most of the
 top's router violations lie, are the first candidate for one.
+
+Figures below are from run record 11, built with the flow of commit `5b1c30a`.
 
 Closed:
 - specification, interface, review table, physical plan and integration notes in `doc/`
 - bit-exact reference model in `model/` with its unit tests, and the test cases in `tests/cases/`
 - full RTL in `rtl/`, the macro models in `tb/macros/`, and the self-checking testbench `tb/mlse_tb.sv` (eleven runs, all pass at both levels)
 - coverage at both levels above 90%, mutants above their bars, both in CI
-- engine: scan stitching, clock tree, routing, ECO, fill, GDS and views; its sign-off run passes every check (run 10, the layout of run 08)
-- top: scan stitching, power grid with bumps, clock tree with the engines on a trunk of their own, global and detailed routing, fill, GDS and Liberty views (run 10)
+- engine: scan stitching, clock tree, routing, ECO, fill, GDS and views; its sign-off run passes every check (run 11, the layout of runs 08 and 10)
+- top: built on the engine's final views, so its layout agrees with the engine's abstract (sign-off's macros items pass); scan stitching, power grid with bumps, clock tree with the engines on a trunk of their own and leaves mended for clock slew before routing, global and detailed routing, setup swaps in the ECO stage, fill, GDS and Liberty views (run 11)
+- clock-driver spacing at both levels: 0 drivers of x8 or more in the engine, 2 at the top, 93.47 um apart (`make check-targets-*`, run 11)
 - own checks, each seen to fail on a bad input: floorplan and scan targets, layout targets (SLVT, utilization, aspect, channels, reserved bands, clock driver spacing), clock-buffer IR over both levels, IR maps, scan shift simulation, flat timing, four-state reset check
 
 Open, with their figures in `signoff/pending` where sign-off judges them:
-- top detailed routing: 654 violations after twelve rounds (312 end-of-line keep-out, 136 shorts), 531 of them over the collector's order entries; the top's ECO stage is off until routing is clean (run 10)
-- top timing, extracted, flow's report: setup -6.8 ps at SS, hold -7.3 ps at FF (run 10)
-- top clock driver spacing: 16 pairs of clock drivers of x8 or more closer than 20 um, the closest 0.38 um apart, among the buffers of the clock port's net and the engines' trunk (`make check-targets-cluster`, run 10)
+- top detailed routing: 249 violations after twelve rounds (100 end-of-line keep-out, 68 shorts), 239 of them over the collector's order entries; LVS finds 33 shorts and the DRC deck 20 faults in three M4 rules there (run 11)
+- top hold, extracted: -25.8 ps at FF on 117 endpoints and -26.5 ps at SS on 15, worst from an engine's `res_data` into the spine; hold repair after global routing stopped at -21.1 ps, and the top's ECO stage makes setup swaps alone until its routing is clean (run 11)
+- top clock slew: 103.2 ps at TT on 335 of 5,779 pins against 60 ps; data slew: 77 pins over 0.32 ns at SS, worst 0.87 ns, on spine nets beside the collector (run 11)
 - throughput goal, 4,500 against 5,990
 - flat timing in shift mode holds the scan flops' SE pins rather than the port, because OpenSTA passes no edge through a clock gate whose test enable is held at 1
-- the top's sign-off run (run 10): macros fails (the layout was made with the engine's abstract from before its ECO stage, which differs in M6 obstructions), and routing, DRC, LVS (46 shorts), slack, clock slew (144.1 ps at TT against 60) and data slew (0.93 ns against 0.32) are open; 21 groups pass, IR drop among them
-- flat timing of the cluster (run 10): setup -6.8 ps at SS, hold -7.3 ps at FF in both modes
+- flat timing of the cluster (run 11): setup passes in both modes (func SS +12.0 ps, inside an engine); hold fails, -37.2 ps at SS and -31.6 ps at FF in both modes, worst across the engine boundary
+- the top's sign-off run (run 11): SIGNOFF FAIL, 21 groups pass; macros failed only on the pending row of run 10 that the final views made stale, which is removed; routing, DRC, LVS, slack (hold), clock slew, data slew and the throughput goal are open with this run's figures
 
 ## Use
 
