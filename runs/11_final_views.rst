@@ -4,11 +4,15 @@ The top on the engine's final views
 The build machine was replaced again, so both levels were built from a clean
 checkout: the engine at 6 threads with the flow of commit ``0b67933``, then
 the top at 8 on the engine's final views, as ``make signoff`` does, with the
-flow of commit ``5b1c30a``. The engine's flow differs between the two commits
-only in how its ECO stage is written: the stage as refactored, before the switch for setup swaps alone was added, reproduced the engine's ECO database byte for byte in DEF from its routed database. The top's flow differs from run 10 in its clock tree stage only: the
-long-net repair keeps x8 and larger buffers off the leaves, and a new stage
-mends the leaves' clock slew at TT before routing (physical plan, Top tree
-and Clock slew). Every figure below is from this build.
+flow of commit ``5b1c30a``. Between the two commits the engine's flow differs
+only in how its ECO stage is written: the stage as refactored, before the
+switch for setup swaps alone was added, reproduced the engine's ECO database
+byte for byte in DEF from its routed database. The top's flow differs from
+run 10 in its clock tree stage, where the long-net repair keeps x8 and larger
+buffers off the leaves and a new stage mends the leaves' clock slew at TT
+before routing (physical plan, Top tree and Clock slew), and in its ECO
+stage, which now moves the cells of failing setup paths to SLVT and adds no
+buffer. Every figure below is from this build.
 
 Engine
 ------
