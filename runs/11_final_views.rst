@@ -191,3 +191,13 @@ across the engine boundary, from the engines' ``res_data`` outputs into the
 spine's capture registers; the flat run finds them 6 to 11 ps deeper than
 sign-off's view of the engine as a block. The top's IR maps are committed
 again from this run (``runs/cluster_ir_vdd.png``, ``runs/cluster_ir_vss.png``).
+
+With the rows updated, the same command was run again on the same layout
+(45 minutes; a first attempt beside other runs was stopped when the machine
+ran out of memory). Every miss is now under a pending row:
+
+.. code-block:: text
+
+   PASS  macros       7 of 7 items passed
+   OPEN  electrical slack clocks routing lvs drc goals (figures as above)
+   SIGNOFF OPEN mlse_cluster (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical, goals

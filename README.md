@@ -14,7 +14,8 @@ The design is **not signed off**. The engine passes every sign-off check
 (`SIGNOFF PASS`, run record 11, the same layout and figures as runs 08 and 10).
 The top is built on the engine's final views and routed to GDS with 249 router
 violations left over the collector's order entries; it meets setup and misses
-hold, clock slew and data slew (run record 11).
+hold, clock slew and data slew, and its sign-off run ends `SIGNOFF OPEN` with
+every miss under a pending row (run record 11).
 
 ![top, routed](runs/cluster_final.png)
 
@@ -80,7 +81,7 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
 - throughput goal, 4,500 against 5,990
 - flat timing in shift mode holds the scan flops' SE pins rather than the port, because OpenSTA passes no edge through a clock gate whose test enable is held at 1
 - flat timing of the cluster (run 11): setup passes in both modes (func SS +12.0 ps, inside an engine); hold fails, -37.2 ps at SS and -31.6 ps at FF in both modes, worst across the engine boundary
-- the top's sign-off run (run 11): SIGNOFF FAIL, 21 groups pass; macros failed only on the pending row of run 10 that the final views made stale, which is removed; routing, DRC, LVS, slack (hold), clock slew, data slew and the throughput goal are open with this run's figures
+- the top's sign-off run (run 11): SIGNOFF OPEN, 22 groups pass, macros among them; routing, DRC, LVS, slack (hold), clock slew, data slew and the throughput goal are open, each under a pending row with this run's figures
 
 ## Use
 
