@@ -560,7 +560,7 @@ The same repair also buffers long leaves behind the clock gates of the FIFO
 entries and of ``fclk``. It takes buffers of any size: run record 10_rebuild
 found 16 pairs of x8 and larger clock drivers closer than the clock-driver
 spacing rule, the closest 0.38 um apart, and in the builds of run record
-11_final_views the repair put 13 or 14 such buffers on leaves, three of them
+11_final_views the repair put 12 to 14 such buffers on leaves, three of them
 within 1 um of each other on the gated leaves of one dealer FIFO, against two
 on the port's chain.
 The buffers that chain from the port towards the root buffer and the trunk
@@ -602,9 +602,10 @@ takes the tree's next buffer, and a leaf buffer already at ``BUFx6f`` gets a
 copy beside it, fed from the same net, which takes the half of its sinks away
 from it along the longer side of their box, in up to three rounds. The margin
 of 5 ps is for routing. A copy rather than a buffer behind the leaf keeps the
-number of buffers between each register and the root: in a trial with the
-buffer behind the leaf, cascaded over the rounds, hold at FF after global
-routing fell from -32 ps to -118 ps. No driver grows beyond ``BUFx6f``, so the
+number of buffers between each register and the root: in a trial on early
+engine views with the buffer behind the leaf, cascaded over the rounds, hold
+at FF after global routing fell from -32 ps to -118 ps (run record
+11_final_views). No driver grows beyond ``BUFx6f``, so the
 spacing rule stays out of reach. The engines' ``clk`` pins on the trunk are
 left as they are, since the trunk sets when the engines' registers see the
 clock. The routed engine mends its own clock pins in its ECO stage.
