@@ -5,9 +5,10 @@ The build machine was replaced again, so both levels were built from a clean
 checkout: the engine at 6 threads with the flow of commit ``0b67933``, then
 the top at 8 on the engine's final views, as ``make signoff`` does, with the
 flow of commit ``5b1c30a``. Between the two commits the engine's flow differs
-only in how its ECO stage is written: the stage as refactored, before the
-switch for setup swaps alone was added, reproduced the engine's ECO database
-byte for byte in DEF from its routed database. The top's flow differs from
+only in how its ECO stage is written: run on the engine's routed database
+in a scratch folder at 6 threads, the ECO stage of commit ``5b1c30a`` printed
+the same lines and wrote a database whose DEF equals the engine's build byte
+for byte. The top's flow differs from
 run 10 in its clock tree stage, where the long-net repair keeps x8 and larger
 buffers off the leaves and a new stage mends the leaves' clock slew at TT
 before routing (physical plan, Top tree and Clock slew), and in its ECO
