@@ -173,11 +173,17 @@ if {$buffering} {
   # clock pins over the limit that sign-off sets at TT. A clock gate takes the
   # next size and a leaf buffer the tree's next buffer, but none grows beyond
   # the tree's largest, which keeps the clock driver spacing rule out of reach.
-  # A leaf already at that size is split in two
+  # A leaf already at that size is split in two: by default the far half of
+  # its sinks goes to a buffer that it drives (split), or to a copy of it fed
+  # from its own input (copy), or the clock is left alone (none)
+  set clock_mending [expr {[info exists eco_clock_mending] ? $eco_clock_mending : "split"}]
+  if {$clock_mending ni {split copy none}} {
+    error "eco: eco_clock_mending is $clock_mending, not split, copy or none"
+  }
   set clock_slew_target [expr {$clock_slew_limit * (1 - $slew_margin)}]
   set split {}
   set index 0
-  for {set round 0} {$round < 2} {incr round} {
+  for {set round 0} {$round < 2 && $clock_mending ne "none"} {incr round} {
     set drivers {}
     set worst 0
     foreach pin [all_registers -clock_pins] {
@@ -207,7 +213,11 @@ if {$buffering} {
         continue
       }
 
-      set buffer [split_leaf $iterm [eco_name clock $index]]
+      if {$clock_mending eq "copy"} {
+        set buffer [clone_leaf $iterm [eco_name clock $index]]
+      } else {
+        set buffer [split_leaf $iterm [eco_name clock $index]]
+      }
       puts "eco: [$buffer getName] takes [expr {[llength [[[$buffer findITerm Y] getNet] getITerms]] - 1}] sinks of [$inst getName]"
       dict set split [$inst getName] 1
       dict set split [$buffer getName] 1
@@ -218,30 +228,135 @@ if {$buffering} {
 
   # each endpoint short of hold gets a buffer in front of its pin. The resized
   # clock buffers and the rerouting of their nets moved hold at FF by up to
-  # 2 ps after extraction, so endpoints within 4 ps of it get one too
-  set hold_pins {}
+  # 2 ps after extraction, so endpoints within 4 ps of it get one too. A level
+  # may name the corners to judge, the cells to use and the longest chain of
+  # them; an endpoint then gets the shortest chain that meets hold at each
+  # corner, within its setup slack at SS less eco_hold_setup_margin
   set eco_hold_margin 4
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $eco_hold_margin -scenes FF] {
-    set pin [get_property $path endpoint]
-    dict set hold_pins [get_full_name $pin] [sta::sta_to_db_pin $pin]
-  }
   lassign $pass_buffer cell buffer_input buffer_output
-  set master [[ord::get_db] findMaster $cell]
+  set hold_scenes [expr {[info exists eco_hold_scenes] ? $eco_hold_scenes : {FF}}]
+  set hold_masters [expr {[info exists eco_hold_masters] ? $eco_hold_masters : [list $cell]}]
+  set hold_chain [expr {[info exists eco_hold_chain] ? $eco_hold_chain : 1}]
+  set hold_paths [expr {[info exists eco_hold_paths] ? $eco_hold_paths : 200}]
+  set hold_pins {}
+  set hold_need {}
+  foreach scene $hold_scenes {
+    foreach path [find_timing_paths -path_delay min -group_path_count $hold_paths -endpoint_path_count 1 \
+      -slack_max $eco_hold_margin -scenes $scene] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+        puts "eco: $name is a port, left to the level above"
+        continue
+      }
+      dict set hold_pins $name [sta::sta_to_db_pin $pin]
+      dict set hold_need $name $scene [expr {$eco_hold_margin - [get_property $path slack]}]
+    }
+  }
+
+  # a cell's delay as the routed database has it: over up to ten of its
+  # instances with one sink, the least at each hold corner and the most at SS
+  # for setup. A cell with no such instance is not used
+  proc cell_delay {master_name scene kind} {
+    set found {}
+    foreach inst [get_cells -quiet -hierarchical -filter "ref_name == $master_name"] {
+      set output [get_pins -quiet [get_full_name $inst]/Y]
+      if {$output eq "" || [llength [get_pins -quiet -of_objects [get_nets -of_objects $output]]] != 2} continue
+      set path [lindex [find_timing_paths -through $output -path_delay $kind -group_path_count 1 -scenes $scene] 0]
+      if {$path eq ""} continue
+      set arrival {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_full_name [get_cells -of_objects $pin]] eq [get_full_name $inst]} {
+          lappend arrival [get_property $point arrival]
+        }
+      }
+      if {[llength $arrival] == 2} {
+        lappend found [expr {[lindex $arrival 1] - [lindex $arrival 0]}]
+      }
+      if {[llength $found] == 10} break
+    }
+    if {![llength $found]} {
+      return ""
+    }
+    return [expr {$kind eq "min" ? [tcl::mathfunc::min {*}$found] : [tcl::mathfunc::max {*}$found]}]
+  }
+  set plan {}
+  if {$hold_chain == 1 && [llength $hold_masters] == 1 && ![info exists eco_hold_setup_margin]} {
+    dict for {name iterm} $hold_pins {
+      lappend plan $iterm [lindex $hold_masters 0] 1
+    }
+  } else {
+    set delays {}
+    foreach master_name $hold_masters {
+      set entry [dict create setup [cell_delay $master_name SS max]]
+      foreach scene $hold_scenes {
+        dict set entry $scene [cell_delay $master_name $scene min]
+      }
+      if {"" in [dict values $entry]} {
+        puts "eco: $master_name has no instance to measure, left out"
+        continue
+      }
+      puts "eco: $master_name delays $entry"
+      dict set delays $master_name $entry
+    }
+    if {![dict size $delays]} {
+      error "eco: no hold cell could be measured"
+    }
+    set short 0
+    dict for {name iterm} $hold_pins {
+      set setup_path [lindex [find_timing_paths -to [get_pins $name] -path_delay max -group_path_count 1 -scenes SS] 0]
+      set room [expr {$setup_path eq "" ? 1e9 : [get_property $setup_path slack] - $eco_hold_setup_margin}]
+      # the shortest chain that meets every corner, else the longest that fits
+      set best ""
+      set fallback ""
+      for {set count 1} {$count <= $hold_chain && $best eq ""} {incr count} {
+        dict for {master_name entry} $delays {
+          set setup_cost [expr {$count * [dict get $entry setup]}]
+          if {$setup_cost > $room} continue
+          set met 1
+          dict for {scene need} [dict get $hold_need $name] {
+            if {$count * [dict get $entry $scene] < $need} {
+              set met 0
+            }
+          }
+          if {$met} {
+            set best [list $master_name $count]
+            break
+          }
+          if {$fallback eq "" || $setup_cost > [lindex $fallback 2]} {
+            set fallback [list $master_name $count $setup_cost]
+          }
+        }
+      }
+      if {$best eq ""} {
+        incr short
+        puts "eco: $name needs [dict get $hold_need $name] ps of hold with [format %.1f $room] ps of setup room,\
+          [expr {$fallback eq "" ? "left as it is" : "takes [lrange $fallback 0 1]"}]"
+        if {$fallback eq ""} continue
+        set best [lrange $fallback 0 1]
+      }
+      lappend plan $iterm {*}$best
+    }
+    puts "eco: [dict size $hold_pins] endpoints short of hold, $short of them not met within setup"
+  }
   set index 0
-  foreach iterm [dict values $hold_pins] {
-    set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $master [eco_name hold $index]]
-    set buffered [odb::dbNet_create $block [eco_name hold_net $index]]
-    $iterm disconnect
-    $iterm connect $buffered
-    [$buffer findITerm $buffer_input] connect $net
-    [$buffer findITerm $buffer_output] connect $buffered
+  foreach {iterm master_name count} $plan {
+    set master [[ord::get_db] findMaster $master_name]
     lassign [$iterm getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend added $buffer
-    incr index
+    for {set link 0} {$link < $count} {incr link} {
+      set net [$iterm getNet]
+      set buffer [odb::dbInst_create $block $master [eco_name hold $index]]
+      set buffered [odb::dbNet_create $block [eco_name hold_net $index]]
+      $iterm disconnect
+      $iterm connect $buffered
+      [$buffer findITerm $buffer_input] connect $net
+      [$buffer findITerm $buffer_output] connect $buffered
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend added $buffer
+      incr index
+    }
   }
   puts "eco: $index hold buffers"
 }

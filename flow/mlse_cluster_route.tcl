@@ -52,15 +52,28 @@ set global_route_rounds 15
 # 3,000 violations after eight rounds, falling by 4% a round. With the hold
 # repair in delay cells the collector's density fell from 79% to 73%, and the
 # second pass fell from 18,362 violations to about 2,000 in ten rounds, then
-# by a quarter a round. The router stops after twelve rounds. Its last five
-# rounds take 15 to 27 minutes each over the collector's order entries, where
-# most of what is left lies, and the ECO stage's own routing would repeat them,
-# so until the top's detailed routing is clean its ECO only moves the cells of
-# failing setup paths to SLVT, which keeps every wire, and adds no buffer
+# by a quarter a round. The router stops after twelve rounds, with most of
+# what is left over the collector's order entries; the ECO stage's own
+# routing, which starts from the routed wires, takes them on
 set route_end_iteration 12
+
+# the ECO stage. Hold at the engine boundary and on shift paths into the
+# spine moves by 20 to 30 ps between global routing and extraction, as the
+# routed clock nets set the spine's capture clock later. Each endpoint short
+# of hold at any corner gets the shortest chain of delay cells that meets it
+# within its setup slack at SS less 15 ps. The top's clock pins are left as
+# they are: splitting leaves behind themselves or beside themselves moved
+# the spine's clocks, and in trials on run 11's routed database setup fell to
+# -170 ps and -114 ps, against +26.5 ps with the clock left alone
 set eco_enabled 1
-set eco_routing 0
+set eco_routing 1
 set eco_passes 1
+set eco_clock_mending none
+set eco_hold_scenes {FF TT SS}
+set eco_hold_masters $hold_cells
+set eco_hold_chain 3
+set eco_hold_paths 2000
+set eco_hold_setup_margin 15
 
 # finishing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
