@@ -622,3 +622,37 @@ one spot. A project script reads each level's placed clock tree and fails on
 any closer pair. For background on self-heating of clustered drivers see
 *3D Thermal Analysis for SOI and its impact on Circuit Performance*,
 sections 3 and 4, and *Full Chip Thermal Simulation*, section 4.
+
+Repair after routing
+--------------------
+
+Each level ends its routing with a scripted ECO stage (``flow/eco.tcl``) on
+the routed database, with the routed wires extracted and all three corners
+loaded. In order, it moves the cells of failing setup paths at SS to SLVT,
+whose cells keep the LVT footprints and pins, so the wires stand; it mends
+data slew (SLVT drivers, then the next drive strength, then a buffer for the
+far sinks of a net whose slew comes from its wire); it mends clock slew at TT
+where the level asks for it; and it puts delay cells in front of the
+endpoints short of hold. The new and resized cells are placed with every
+other cell locked, and their nets and those of their neighbours within 1 um
+are routed again. A level's settings are in its ``flow/*_route.tcl``.
+
+Hold after routing moves at the top. From global routing to extraction the
+routed clock nets set the spine's capture clock later, and hold at the
+engine boundary and on shift paths into the spine moved by 20 to 30 ps (run
+record 11_final_views). The top's ECO stage therefore judges hold at FF, TT
+and SS, and gives each endpoint within 4 ps of it the shortest chain of up
+to three ``HB4xp67`` delay cells that meets every corner and leaves the
+endpoint 15 ps of setup slack at SS. The cell's delays are read from the
+instances already in the database (36 ps at FF, 49 ps at TT and 73 ps at SS
+in run record 12_top_eco). The rerouting moves hold again by a few
+picoseconds, so the top runs the stage twice; the second pass mends hold and
+setup alone and leaves the slews as the first made them.
+
+The top's clock pins are left as they are in the ECO stage. In trials on the
+routed database of run record 11_final_views, splitting a leaf behind itself
+took setup at SS to -170 ps, and a copy of the leaf beside it to -114 ps,
+against +26.5 ps with the clock untouched; each moved the spine's clocks
+against the engines'. Repeaters for the far sinks of long data nets, spread
+between the driver and the sinks, left setup at -186 ps, since the rerouted
+spine nets took other detours round the collector (run record 12_top_eco).

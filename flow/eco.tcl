@@ -113,126 +113,138 @@ if {$buffering} {
   }
 
 
-  # drivers of nets over the slew limit move to SLVT first
-  set drivers {}
-  foreach {name limit} [slew_violators] {
-    set driver [driver_pin [get_nets -of_objects [get_pins $name]]]
-    if {$driver ne ""} {
-      dict set drivers [get_full_name $driver] [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    }
-  }
-  set moved 0
-  foreach inst [dict values $drivers] {
-    set master [faster_flavour [$inst getMaster]]
-    if {$master ne "NULL"} {
-      $inst swapMaster $master
-      incr moved
-    }
-  }
-  puts "eco: [dict size $drivers] drivers of nets near the slew limit, $moved to SLVT"
-
-  # where a Vt swap is not enough, a slow driver takes the next drive strength,
-  # and a net whose slew comes from its wire gets a buffer for its far sinks,
-  # those beyond three quarters of the limit
-  set nets {}
-  foreach {name limit} [slew_violators] {
-    set net [get_nets -of_objects [get_pins $name]]
-    if {[driver_pin $net] ne ""} {
-      dict set nets [get_full_name $net] [list $net $limit]
-    }
-  }
-  set index 0
-  dict for {name entry} $nets {
-    lassign $entry net limit
-    set driver [driver_pin $net]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if {[pin_slew $driver SS] > $limit / 2} {
-      set master [larger_master [$inst getMaster]]
-      if {$master eq "NULL"} {
-        puts "eco: no larger master for [$inst getName] ([[$inst getMaster] getName])"
-        continue
-      }
-      puts "eco: [$inst getName] [[$inst getMaster] getName] to [$master getName] for slew on $name"
-      $inst swapMaster $master
-      dict set resized [$inst getName] $inst
-      continue
-    }
-    set far {}
-    foreach pin [get_pins -of_objects $net] {
-      if {$pin ne $driver && [pin_slew $pin SS] > 0.75 * $limit} {
-        lappend far [sta::sta_to_db_pin $pin]
-      }
-    }
-    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_[regsub {^.*_ASAP7_75t_} [[$inst getMaster] getName] {}]]
-    set buffer [split_net [sta::sta_to_db_pin $driver] $far $master [eco_name slew $index]]
-    puts "eco: [$buffer getName] ([$master getName]) takes [llength $far] far sinks of $name"
-    lappend added $buffer
-    incr index
-  }
-
-  # clock pins over the limit that sign-off sets at TT. A clock gate takes the
-  # next size and a leaf buffer the tree's next buffer, but none grows beyond
-  # the tree's largest, which keeps the clock driver spacing rule out of reach.
-  # A leaf already at that size is split in two: by default the far half of
-  # its sinks goes to a buffer that it drives (split), or to a copy of it fed
-  # from its own input (copy), or the clock is left alone (none)
-  set clock_mending [expr {[info exists eco_clock_mending] ? $eco_clock_mending : "split"}]
-  if {$clock_mending ni {split copy none}} {
-    error "eco: eco_clock_mending is $clock_mending, not split, copy or none"
-  }
-  set clock_slew_target [expr {$clock_slew_limit * (1 - $slew_margin)}]
-  set split {}
-  set index 0
-  for {set round 0} {$round < 2 && $clock_mending ne "none"} {incr round} {
+  # slews are mended in every pass, or in the level's first eco_slew_passes
+  set slew_passes [expr {[info exists eco_slew_passes] ? $eco_slew_passes : $last_pass}]
+  if {$pass <= $slew_passes} {
+    # drivers of nets over the slew limit move to SLVT first
     set drivers {}
-    set worst 0
-    foreach pin [all_registers -clock_pins] {
-      set slew [pin_slew $pin TT]
-      set worst [expr {max($worst, $slew)}]
-      if {$slew <= $clock_slew_target} continue
-      set driver [driver_pin [get_nets -of_objects $pin]]
+    foreach {name limit} [slew_violators] {
+      set driver [driver_pin [get_nets -of_objects [get_pins $name]]]
       if {$driver ne ""} {
-        dict set drivers [get_full_name $driver] 1
+        dict set drivers [get_full_name $driver] [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       }
     }
-    puts [format "eco: clock round %d, worst clock pin %.1f ps at TT, %d drivers of pins over %.1f ps" \
-      $round $worst [dict size $drivers] $clock_slew_target]
-    if {![dict size $drivers]} break
-    foreach name [dict keys $drivers] {
-      set iterm [sta::sta_to_db_pin [get_pins $name]]
-      set inst [$iterm getInst]
-      set master [larger_clock_master [$inst getMaster]]
+    set moved 0
+    foreach inst [dict values $drivers] {
+      set master [faster_flavour [$inst getMaster]]
       if {$master ne "NULL"} {
-        puts "eco: [$inst getName] [[$inst getMaster] getName] to [$master getName] for clock slew"
+        $inst swapMaster $master
+        incr moved
+      }
+    }
+    puts "eco: [dict size $drivers] drivers of nets near the slew limit, $moved to SLVT"
+
+    # where a Vt swap is not enough, a slow driver takes the next drive strength,
+    # and a net whose slew comes from its wire gets a buffer for its far sinks,
+    # those beyond three quarters of the limit. A level may keep to the swaps
+    # (eco_slew_repair swaps), which leave every wire where it is
+    set slew_repair [expr {[info exists eco_slew_repair] ? $eco_slew_repair : "full"}]
+    if {$slew_repair ni {full swaps}} {
+      error "eco: eco_slew_repair is $slew_repair, not full or swaps"
+    }
+    set nets {}
+    foreach {name limit} [expr {$slew_repair eq "full" ? [slew_violators] : {}}] {
+      set net [get_nets -of_objects [get_pins $name]]
+      if {[driver_pin $net] ne ""} {
+        dict set nets [get_full_name $net] [list $net $limit]
+      }
+    }
+    set index 0
+    dict for {name entry} $nets {
+      lassign $entry net limit
+      set driver [driver_pin $net]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[pin_slew $driver SS] > $limit / 2} {
+        set master [larger_master [$inst getMaster]]
+        if {$master eq "NULL"} {
+          puts "eco: no larger master for [$inst getName] ([[$inst getMaster] getName])"
+          continue
+        }
+        puts "eco: [$inst getName] [[$inst getMaster] getName] to [$master getName] for slew on $name"
         $inst swapMaster $master
         dict set resized [$inst getName] $inst
         continue
       }
-      if {[dict exists $split [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
-        puts "eco: [$inst getName] ([[$inst getMaster] getName]) is left as it is"
-        continue
+      set far {}
+      foreach pin [get_pins -of_objects $net] {
+        if {$pin ne $driver && [pin_slew $pin SS] > 0.75 * $limit} {
+          lappend far [sta::sta_to_db_pin $pin]
+        }
       }
-
-      if {$clock_mending eq "copy"} {
-        set buffer [clone_leaf $iterm [eco_name clock $index]]
-      } else {
-        set buffer [split_leaf $iterm [eco_name clock $index]]
-      }
-      puts "eco: [$buffer getName] takes [expr {[llength [[[$buffer findITerm Y] getNet] getITerms]] - 1}] sinks of [$inst getName]"
-      dict set split [$inst getName] 1
-      dict set split [$buffer getName] 1
+      set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_[regsub {^.*_ASAP7_75t_} [[$inst getMaster] getName] {}]]
+      set buffer [split_net [sta::sta_to_db_pin $driver] $far $master [eco_name slew $index]]
+      puts "eco: [$buffer getName] ([$master getName]) takes [llength $far] far sinks of $name"
       lappend added $buffer
       incr index
+    }
+
+    # clock pins over the limit that sign-off sets at TT. A clock gate takes the
+    # next size and a leaf buffer the tree's next buffer, but none grows beyond
+    # the tree's largest, which keeps the clock driver spacing rule out of reach.
+    # A leaf already at that size is split in two: by default the far half of
+    # its sinks goes to a buffer that it drives (split), or to a copy of it fed
+    # from its own input (copy), or the clock is left alone (none)
+    set clock_mending [expr {[info exists eco_clock_mending] ? $eco_clock_mending : "split"}]
+    if {$clock_mending ni {split copy none}} {
+      error "eco: eco_clock_mending is $clock_mending, not split, copy or none"
+    }
+    set clock_slew_target [expr {$clock_slew_limit * (1 - $slew_margin)}]
+    set split {}
+    set index 0
+    for {set round 0} {$round < 2 && $clock_mending ne "none"} {incr round} {
+      set drivers {}
+      set worst 0
+      foreach pin [all_registers -clock_pins] {
+        set slew [pin_slew $pin TT]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew <= $clock_slew_target} continue
+        set driver [driver_pin [get_nets -of_objects $pin]]
+        if {$driver ne ""} {
+          dict set drivers [get_full_name $driver] 1
+        }
+      }
+      puts [format "eco: clock round %d, worst clock pin %.1f ps at TT, %d drivers of pins over %.1f ps" \
+        $round $worst [dict size $drivers] $clock_slew_target]
+      if {![dict size $drivers]} break
+      foreach name [dict keys $drivers] {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set inst [$iterm getInst]
+        set master [larger_clock_master [$inst getMaster]]
+        if {$master ne "NULL"} {
+          puts "eco: [$inst getName] [[$inst getMaster] getName] to [$master getName] for clock slew"
+          $inst swapMaster $master
+          dict set resized [$inst getName] $inst
+          continue
+        }
+        if {[dict exists $split [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+          puts "eco: [$inst getName] ([[$inst getMaster] getName]) is left as it is"
+          continue
+        }
+
+        if {$clock_mending eq "copy"} {
+          set buffer [clone_leaf $iterm [eco_name clock $index]]
+        } else {
+          set buffer [split_leaf $iterm [eco_name clock $index]]
+        }
+        puts "eco: [$buffer getName] takes [expr {[llength [[[$buffer findITerm Y] getNet] getITerms]] - 1}] sinks of [$inst getName]"
+        dict set split [$inst getName] 1
+        dict set split [$buffer getName] 1
+        lappend added $buffer
+        incr index
+      }
     }
   }
 
   # each endpoint short of hold gets a buffer in front of its pin. The resized
   # clock buffers and the rerouting of their nets moved hold at FF by up to
-  # 2 ps after extraction, so endpoints within 4 ps of it get one too. A level
-  # may name the corners to judge, the cells to use and the longest chain of
-  # them; an endpoint then gets the shortest chain that meets hold at each
-  # corner, within its setup slack at SS less eco_hold_setup_margin
-  set eco_hold_margin 4
+  # 2 ps after extraction, so endpoints within 4 ps of it get one too, or
+  # within the level's own eco_hold_margin. A level may name the corners to
+  # judge, the cells to use and the longest chain of them; an endpoint then
+  # gets the shortest chain that meets hold at each corner, within its setup
+  # slack at SS less eco_hold_setup_margin
+  if {![info exists eco_hold_margin]} {
+    set eco_hold_margin 4
+  }
   lassign $pass_buffer cell buffer_input buffer_output
   set hold_scenes [expr {[info exists eco_hold_scenes] ? $eco_hold_scenes : {FF}}]
   set hold_masters [expr {[info exists eco_hold_masters] ? $eco_hold_masters : [list $cell]}]
