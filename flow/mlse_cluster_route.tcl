@@ -64,15 +64,18 @@ set route_end_iteration 12
 # within its setup slack at SS less 15 ps. The top's clock pins are left as
 # they are: splitting leaves behind themselves or beside themselves moved
 # the spine's clocks, and in trials on run 11's routed database setup fell to
-# -170 ps and -114 ps, against +26.5 ps with the clock left alone. The first
-# pass left one endpoint 0.9 ps short of hold; a second pass, with slews
-# left as the first made them, mends what the rerouting moved. Splitting the
-# spine's long nets again sent them round other detours: in a trial, setup
-# fell to -186 ps
+# -170 ps and -114 ps, against +26.5 ps with the clock left alone. Slews are
+# mended by Vt swaps alone: buffers for the far sinks of the spine's long nets
+# sent them, rerouted, over the engines, where 32 of them dropped onto the
+# engines' M6 straps, and repeaters between driver and sinks took setup to
+# -186 ps. With swaps alone the router ended at 4 violations against 34, and
+# fewer pins were over the slew limit (44 against 58). The first pass left one
+# endpoint 0.9 ps short of hold; a second pass mends what the rerouting moved
 set eco_enabled 1
 set eco_routing 1
 set eco_passes 2
 set eco_slew_passes 1
+set eco_slew_repair swaps
 set eco_clock_mending none
 set eco_hold_scenes {FF TT SS}
 set eco_hold_masters $hold_cells
