@@ -653,6 +653,10 @@ The top's clock pins are left as they are in the ECO stage. In trials on the
 routed database of run record 11_final_views, splitting a leaf behind itself
 took setup at SS to -170 ps, and a copy of the leaf beside it to -114 ps,
 against +26.5 ps with the clock untouched; each moved the spine's clocks
-against the engines'. Repeaters for the far sinks of long data nets, spread
-between the driver and the sinks, left setup at -186 ps, since the rerouted
-spine nets took other detours round the collector (run record 12_top_eco).
+against the engines'. The top also mends data slew by Vt swaps alone. A
+buffer for the far sinks of a long spine net sends the net back through the
+router, which, with the spine full, took eight such nets over the engines on
+M7, where they made 32 shorts with the engines' M6 supply straps; with swaps
+alone the rerouting ended at 4 violations against 34, and fewer pins were
+over the slew limit, 44 against 58. Repeaters spread between the driver and
+the sinks fared worse still, with setup at -186 ps (run record 12_top_eco).

@@ -66,7 +66,7 @@ set route_end_iteration 12
 # the spine's clocks, and in trials on run 11's routed database setup fell to
 # -170 ps and -114 ps, against +26.5 ps with the clock left alone. Slews are
 # mended by Vt swaps alone: buffers for the far sinks of the spine's long nets
-# sent them, rerouted, over the engines, where 32 of them dropped onto the
+# sent them, rerouted, over the engines, where they made 32 shorts with the
 # engines' M6 straps, and repeaters between driver and sinks took setup to
 # -186 ps. With swaps alone the router ended at 4 violations against 34, and
 # fewer pins were over the slew limit (44 against 58). The first pass left one

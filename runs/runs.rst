@@ -143,3 +143,12 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 1,527 after global routing
      - 249 router violations
      - 28,198 instances, 438,450 with fill
+   * - 12_top_eco (top)
+     - top
+     - GDS; run 11's routed top through the ECO stage with hold chains, two passes
+     - +17.5
+     - 0
+     - +2.5
+     - 1,527 after global routing (run 11)
+     - 4 router shorts
+     - 28,462 instances, 437,827 with fill
