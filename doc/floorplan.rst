@@ -660,3 +660,20 @@ M7, where they made 32 shorts with the engines' M6 supply straps; with swaps
 alone the rerouting ended at 4 violations against 34, and fewer pins were
 over the slew limit, 44 against 58. Repeaters spread between the driver and
 the sinks fared worse still, with setup at -186 ps (run record 12_top_eco).
+
+The top's boundary paths are timed at the top through the engine's timing
+view, and flat timing of both levels reads them shorter. On the final
+databases of run record 12_top_eco, flat timing at FF read the 20 nearest
+boundary paths 0.7 to 7.0 ps shorter than the view did, 4.3 ps on average,
+and one of them, engine 1's ``res_valid`` into the spine, missed hold by
+2.6 ps. A third pass of the ECO stage therefore judges each path that starts
+or ends on an engine with a hold margin of 12 ps, 8 ps more than the rest,
+and mends it by moving the combinational cells on the path, from the
+endpoint back, to RVT, which keeps their footprints, pins and wires; a swap
+that leaves less than 15 ps of setup slack at SS through the cell is undone.
+The pass routes nothing. Most boundary paths have no top-level cell between
+the engine's output and the spine's register, so the pass cannot meet the
+12 ps on them; in run record 13_top_boundary_hold it moved 3 cells, and flat
+hold at FF went from -2.6 to +0.2 ps. Delay cells at the boundary, with the
+rerouting they need, were tried in the same run and left the router with 20
+and then hundreds of violations.

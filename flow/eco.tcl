@@ -250,21 +250,47 @@ if {$buffering} {
   set hold_masters [expr {[info exists eco_hold_masters] ? $eco_hold_masters : [list $cell]}]
   set hold_chain [expr {[info exists eco_hold_chain] ? $eco_hold_chain : 1}]
   set hold_paths [expr {[info exists eco_hold_paths] ? $eco_hold_paths : 200}]
+  # a path that starts or ends on a hardened block is read from the block's
+  # timing view, and may be judged with a margin of its own,
+  # eco_hold_block_margin, since flat timing of both levels reads such paths
+  # shorter than the view does; a level may keep it to the passes from
+  # eco_hold_block_pass on
+  set block_margin $eco_hold_margin
+  if {[info exists eco_hold_block_margin] &&
+      $pass >= [expr {[info exists eco_hold_block_pass] ? $eco_hold_block_pass : 1}]} {
+    set block_margin $eco_hold_block_margin
+  }
+  proc on_block {pin} {
+    set db_pin [sta::sta_to_db_pin $pin]
+    return [expr {$db_pin ne "NULL" && [[[$db_pin getInst] getMaster] isBlock]}]
+  }
   set hold_pins {}
+  set hold_margins {}
   set hold_need {}
+  set block_paths 0
   foreach scene $hold_scenes {
     foreach path [find_timing_paths -path_delay min -group_path_count $hold_paths -endpoint_path_count 1 \
-      -slack_max $eco_hold_margin -scenes $scene] {
+      -slack_max [expr {max($eco_hold_margin, $block_margin)}] -scenes $scene] {
       set pin [get_property $path endpoint]
       set name [get_full_name $pin]
+      set margin $eco_hold_margin
+      if {[on_block $pin] || [on_block [get_property $path startpoint]]} {
+        set margin $block_margin
+      }
+      if {[get_property $path slack] > $margin} continue
       if {[sta::sta_to_db_pin $pin] eq "NULL"} {
         puts "eco: $name is a port, left to the level above"
         continue
       }
+      if {$margin != $eco_hold_margin} {
+        incr block_paths
+      }
       dict set hold_pins $name [sta::sta_to_db_pin $pin]
-      dict set hold_need $name $scene [expr {$eco_hold_margin - [get_property $path slack]}]
+      dict set hold_margins $name $margin
+      dict set hold_need $name $scene [expr {$margin - [get_property $path slack]}]
     }
   }
+  puts "eco: $block_paths paths at the block margin of $block_margin ps"
 
   # a cell's delay as the routed database has it: over up to ten of its
   # instances with one sink, the least at each hold corner and the most at SS
@@ -293,8 +319,92 @@ if {$buffering} {
     }
     return [expr {$kind eq "min" ? [tcl::mathfunc::min {*}$found] : [tcl::mathfunc::max {*}$found]}]
   }
+  # from the level's eco_hold_swap_pass on, hold is mended by slower cells
+  # alone: on each short endpoint's worst path, the combinational cells from
+  # the endpoint back move from LVT or SLVT to RVT, one a round, which keeps
+  # their footprints, pins and wires, so nothing is routed again. A swap that
+  # leaves less setup slack at SS through the cell than eco_hold_setup_margin
+  # is undone
   set plan {}
-  if {$hold_chain == 1 && [llength $hold_masters] == 1 && ![info exists eco_hold_setup_margin]} {
+  if {[info exists eco_hold_swap_pass] && $pass >= $eco_hold_swap_pass} {
+    proc slower_flavour {master} {
+      if {[regsub {_ASAP7_75t_(L|SL)$} [$master getName] _ASAP7_75t_R name]} {
+        return [[ord::get_db] findMaster $name]
+      }
+      return NULL
+    }
+    proc hold_short {name} {
+      upvar hold_scenes hold_scenes hold_margins hold_margins
+      # a search frees the paths of the one before, so only slacks are kept
+      set worst ""
+      set least [dict get $hold_margins $name]
+      foreach scene $hold_scenes {
+        set path [lindex [find_timing_paths -to [get_pins $name] -path_delay min -group_path_count 1 -scenes $scene] 0]
+        if {$path ne "" && [get_property $path slack] < $least} {
+          set worst $scene
+          set least [get_property $path slack]
+        }
+      }
+      if {$worst eq ""} {
+        return ""
+      }
+      return [lindex [find_timing_paths -to [get_pins $name] -path_delay min -group_path_count 1 -scenes $worst] 0]
+    }
+    set kept {}
+    set slowed 0
+    set undone 0
+    for {set round 0} {$round < 4} {incr round} {
+      set swaps {}
+      dict for {name iterm} $hold_pins {
+        set path [hold_short $name]
+        if {$path eq ""} continue
+        set start [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+        foreach point [lreverse [get_property $path points]] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] ne "output"} continue
+          set cell [get_cells -of_objects $pin]
+          if {[get_full_name $cell] eq $start || [dict exists $kept [get_full_name $cell]]} continue
+          set inst [sta::sta_to_db_inst $cell]
+          if {[[$inst getMaster] isBlock]} continue
+          set master [slower_flavour [$inst getMaster]]
+          if {$master eq "NULL"} continue
+          dict set swaps [$inst getName] [list $inst [$inst getMaster] [get_full_name $pin]]
+          $inst swapMaster $master
+          break
+        }
+      }
+      if {![dict size $swaps]} break
+      foreach corner $corners {
+        read_spef -corner $corner $build/eco.spef
+      }
+      set back 0
+      dict for {inst_name entry} $swaps {
+        lassign $entry inst master pin
+        dict set kept $inst_name 1
+        set path [lindex [find_timing_paths -through [get_pins $pin] -path_delay max -group_path_count 1 -scenes SS] 0]
+        if {$path ne "" && [get_property $path slack] < $eco_hold_setup_margin} {
+          $inst swapMaster $master
+          incr back
+        }
+      }
+      if {$back} {
+        foreach corner $corners {
+          read_spef -corner $corner $build/eco.spef
+        }
+      }
+      incr slowed [expr {[dict size $swaps] - $back}]
+      incr undone $back
+      puts "eco: hold round $round, [dict size $swaps] cells to RVT, $back of them undone for setup"
+    }
+    set short 0
+    dict for {name iterm} $hold_pins {
+      if {[hold_short $name] ne ""} {
+        incr short
+        puts "eco: $name stays short of its hold margin"
+      }
+    }
+    puts "eco: [dict size $hold_pins] endpoints short of hold, $slowed cells to RVT, $undone undone, $short endpoints still short"
+  } elseif {$hold_chain == 1 && [llength $hold_masters] == 1 && ![info exists eco_hold_setup_margin]} {
     dict for {name iterm} $hold_pins {
       lappend plan $iterm [lindex $hold_masters 0] 1
     }
@@ -452,7 +562,7 @@ if {[llength $changed]} {
   set pins {}
   for {set attempt 1} {1} {incr attempt} {
     set ::env(ECO_PINS) $pins
-    set log $build/logs/${output}_route_$attempt.log
+    set log $build/logs/5_3_eco_pass${pass}_route_$attempt.log
     if {![catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $route_script |& tee $log >@ stdout}]} {
       break
     }

@@ -73,7 +73,7 @@ set route_end_iteration 12
 # endpoint 0.9 ps short of hold; a second pass mends what the rerouting moved
 set eco_enabled 1
 set eco_routing 1
-set eco_passes 2
+set eco_passes 3
 set eco_slew_passes 1
 set eco_slew_repair swaps
 set eco_clock_mending none
@@ -82,6 +82,20 @@ set eco_hold_masters $hold_cells
 set eco_hold_chain 3
 set eco_hold_paths 2000
 set eco_hold_setup_margin 15
+# paths that start or end on an engine are read from the engine's timing
+# view. On run 12's final databases, flat timing of both levels at FF read the
+# 20 nearest such paths 0.7 to 7.0 ps shorter than the view did (4.3 ps on
+# average), and one of them missed hold by 2.6 ps. They are judged with 8 ps
+# more margin than the rest, in a third pass of their own that moves cells on
+# their paths to RVT and adds none, so that nothing is routed again. With the
+# margin and delay cells in every pass, the first pass's rerouting of 3,258
+# nets ended at 20 router violations against 13, and the second pass's router
+# stalled on one tile; with delay cells in a third pass, its rerouting of 260
+# nets stopped on a pin without access, and the retry stood at 394 violations
+# after ten rounds
+set eco_hold_block_margin 12
+set eco_hold_block_pass 3
+set eco_hold_swap_pass 3
 
 # finishing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
