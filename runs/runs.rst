@@ -152,3 +152,12 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 1,527 after global routing (run 11)
      - 4 router shorts
      - 28,462 instances, 437,827 with fill
+   * - 13_top_boundary_hold (top)
+     - top
+     - GDS; run 12's two ECO passes and a third that moves boundary hold paths to RVT; flat hold met
+     - +17.5
+     - 0
+     - +2.5 (flat +0.2)
+     - 1,527 after global routing (run 11)
+     - 4 router shorts (run 12's wires)
+     - 28,462 instances, 437,827 with fill
