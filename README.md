@@ -14,8 +14,9 @@ The design is **not signed off**. The engine passes every sign-off check
 (`SIGNOFF PASS`, run record 11, the same layout and figures as runs 08 and 10).
 The top is built on the engine's final views and routed to GDS; its ECO
 stage adds delay cells for hold and reroutes, then moves cells on the engine
-boundary's hold paths to RVT, after which it meets setup and hold at every
-corner, in sign-off and in flat timing of both levels (run record 13). It
+boundary's hold paths to RVT, after which it meets setup and hold in
+sign-off at every corner and in flat timing of both levels at SS and FF (run
+record 13). It
 misses clock slew and data slew on nets routed round the collector, and
 leaves 4 router shorts; its sign-off run ends `SIGNOFF OPEN`, with every miss
 under a pending row and its figure (run record 13).
