@@ -8,6 +8,13 @@ export QT_QPA_PLATFORM := offscreen
 THREADS ?= 6
 YOSYS := yosys -q
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+# each level's stages run at a fixed thread count, whatever THREADS says: the
+# placer and the router repeat their results exactly only at the same count,
+# and the layouts on record were built at these
+ENGINE_THREADS := 6
+CLUSTER_THREADS := 8
+OPENROAD_mlse_engine := openroad -no_init -no_splash -exit -threads $(ENGINE_THREADS)
+OPENROAD_mlse_cluster := openroad -no_init -no_splash -exit -threads $(CLUSTER_THREADS)
 
 ENGINE := build/mlse_engine
 CLUSTER := build/mlse_cluster
@@ -73,21 +80,21 @@ $(ENGINE)/floorplan.hash: $(ENGINE)/1_synth.v flow/floorplan_engine.tcl flow/mls
 
 $(ENGINE)/2_floorplan.odb: $(ENGINE)/floorplan.hash
 	$(call run,$(ENGINE),2_floorplan,DESIGN=mlse_engine BUILD=$(ENGINE) \
-	  $(OPENROAD) flow/floorplan_engine.tcl)
+	  $(OPENROAD_mlse_engine) flow/floorplan_engine.tcl)
 
 $(ENGINE)/gpl.hash: $(ENGINE)/2_floorplan.odb flow/global_place.tcl flow/mlse_engine.tcl \
   constraints/mlse_engine.func.sdc $(FLOW_COMMON) FORCE
 	$(hash)
 
 $(ENGINE)/3_gpl.odb: $(ENGINE)/gpl.hash
-	$(call run,$(ENGINE),3_gpl,DESIGN=mlse_engine BUILD=$(ENGINE) $(OPENROAD) flow/global_place.tcl)
+	$(call run,$(ENGINE),3_gpl,DESIGN=mlse_engine BUILD=$(ENGINE) $(OPENROAD_mlse_engine) flow/global_place.tcl)
 
 $(ENGINE)/place.hash: $(ENGINE)/3_gpl.odb flow/place.tcl flow/scan_chains.tcl flow/mlse_engine.tcl \
   constraints/mlse_engine.func.sdc $(FLOW_COMMON) FORCE
 	$(hash)
 
 $(ENGINE)/3_place.odb: $(ENGINE)/place.hash
-	$(call run,$(ENGINE),3_place,DESIGN=mlse_engine BUILD=$(ENGINE) $(OPENROAD) flow/place.tcl)
+	$(call run,$(ENGINE),3_place,DESIGN=mlse_engine BUILD=$(ENGINE) $(OPENROAD_mlse_engine) flow/place.tcl)
 
 # the views come from the final layout, or from the placed one with
 # VIEW_STAGE=3_place for a quick start of the top
@@ -99,7 +106,7 @@ $(ENGINE)/views.hash: $(ENGINE)/$(VIEW_STAGE).odb flow/views.tcl constraints/mls
 # one corner per session, so that no view takes another corner's clock-to-output
 $(ENGINE_VIEWS)_%.lib: $(ENGINE)/views.hash
 	$(call run,$(ENGINE),4_views_$*,DESIGN=mlse_engine BUILD=$(ENGINE) CORNER=$* VIEW_STAGE=$(VIEW_STAGE) \
-	  $(OPENROAD) flow/views.tcl)
+	  $(OPENROAD_mlse_engine) flow/views.tcl)
 
 $(ENGINE_VIEWS).lef: $(ENGINE_VIEWS)_SS.lib
 	@test -s $@
@@ -122,7 +129,7 @@ $(CLUSTER)/floorplan.hash: $(CLUSTER)/1_synth.v flow/floorplan_cluster.tcl flow/
 
 $(CLUSTER)/2_floorplan.odb: $(CLUSTER)/floorplan.hash
 	$(call run,$(CLUSTER),2_floorplan,DESIGN=mlse_cluster BUILD=$(CLUSTER) $(CLUSTER_BLOCKS) \
-	  $(OPENROAD) flow/floorplan_cluster.tcl)
+	  $(OPENROAD_mlse_cluster) flow/floorplan_cluster.tcl)
 
 $(CLUSTER)/gpl.hash: $(CLUSTER)/2_floorplan.odb flow/global_place.tcl flow/mlse_cluster.tcl \
   constraints/mlse_cluster.func.sdc $(FLOW_COMMON) $(ENGINE_VIEW_LIBS) FORCE
@@ -130,7 +137,7 @@ $(CLUSTER)/gpl.hash: $(CLUSTER)/2_floorplan.odb flow/global_place.tcl flow/mlse_
 
 $(CLUSTER)/3_gpl.odb: $(CLUSTER)/gpl.hash
 	$(call run,$(CLUSTER),3_gpl,DESIGN=mlse_cluster BUILD=$(CLUSTER) $(CLUSTER_BLOCKS) \
-	  $(OPENROAD) flow/global_place.tcl)
+	  $(OPENROAD_mlse_cluster) flow/global_place.tcl)
 
 $(CLUSTER)/place.hash: $(CLUSTER)/3_gpl.odb flow/place.tcl flow/scan_chains.tcl flow/mlse_cluster.tcl \
   constraints/mlse_cluster.func.sdc $(FLOW_COMMON) $(ENGINE_VIEW_LIBS) FORCE
@@ -138,7 +145,7 @@ $(CLUSTER)/place.hash: $(CLUSTER)/3_gpl.odb flow/place.tcl flow/scan_chains.tcl 
 
 $(CLUSTER)/3_place.odb: $(CLUSTER)/place.hash
 	$(call run,$(CLUSTER),3_place,DESIGN=mlse_cluster BUILD=$(CLUSTER) $(CLUSTER_BLOCKS) \
-	  $(OPENROAD) flow/place.tcl)
+	  $(OPENROAD_mlse_cluster) flow/place.tcl)
 
 # floorplan and scan targets of the placed engine
 check-floorplan: $(ENGINE)/3_place.odb
@@ -185,38 +192,38 @@ $(1)/cts_tree.hash: $(1)/3_place.odb flow/clock_tree.tcl flow/$(2)_route.tcl con
 	$$(hash)
 
 $(1)/4_1_cts.odb: $(1)/cts_tree.hash
-	$$(call run,$(1),4_1_cts,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD) flow/clock_tree.tcl)
-	$(if $(7),$$(call run,$(1),4_1_cts_balance,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD) $(7)))
+	$$(call run,$(1),4_1_cts,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD_$(2)) flow/clock_tree.tcl)
+	$(if $(7),$$(call run,$(1),4_1_cts_balance,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD_$(2)) $(7)))
 
 $(1)/cts.hash: $(1)/4_1_cts.odb flow/clock_repair.tcl flow/$(2)_route.tcl $(6) FORCE
 	$$(hash)
 
 $(1)/4_cts.odb: $(1)/cts.hash
-	$$(call run,$(1),4_2_cts_repair,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD) flow/clock_repair.tcl)
+	$$(call run,$(1),4_2_cts_repair,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD_$(2)) flow/clock_repair.tcl)
 
 $(1)/grt.hash: $(1)/4_cts.odb flow/global_route.tcl flow/$(2)_route.tcl $(6) FORCE
 	$$(hash)
 
 $(1)/5_1_grt.odb: $(1)/grt.hash
-	$$(call run,$(1),5_1_grt,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD) flow/global_route.tcl)
+	$$(call run,$(1),5_1_grt,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD_$(2)) flow/global_route.tcl)
 
 $(1)/route.hash: $(1)/5_1_grt.odb flow/detail_route.tcl flow/$(2)_route.tcl $(6) FORCE
 	$$(hash)
 
 $(1)/5_2_route.odb: $(1)/route.hash
-	$$(call run,$(1),5_2_route,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD) flow/detail_route.tcl)
+	$$(call run,$(1),5_2_route,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD_$(2)) flow/detail_route.tcl)
 
 $(1)/eco.hash: $(1)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/clock_procs.tcl flow/$(2)_route.tcl $(6) FORCE
 	$$(hash)
 
 $(1)/5_3_eco.odb: $(1)/eco.hash
-	$$(call run,$(1),5_3_eco,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD) flow/eco.tcl)
+	$$(call run,$(1),5_3_eco,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD_$(2)) flow/eco.tcl)
 
 $(1)/final.hash: $(1)/5_3_eco.odb flow/finish.tcl flow/$(2)_route.tcl $(6) FORCE
 	$$(hash)
 
 $(1)/6_final.odb: $(1)/final.hash
-	$$(call run,$(1),6_final,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD) flow/finish.tcl)
+	$$(call run,$(1),6_final,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD_$(2)) flow/finish.tcl)
 
 # the stream-out reads the cells' LEFs relative to the DEF's folder
 $(1)/6_final.gds: $(1)/6_final.odb $(4)
@@ -258,7 +265,7 @@ $(CLUSTER)/views.hash: $(CLUSTER)/6_final.odb flow/views.tcl constraints/mlse_cl
 
 $(CLUSTER_VIEWS)_%.lib: $(CLUSTER)/views.hash
 	$(call run,$(CLUSTER),7_views_$*,DESIGN=mlse_cluster BUILD=$(CLUSTER) CORNER=$* VIEW_STAGE=6_final \
-	  $(CLUSTER_BLOCKS) $(OPENROAD) flow/views.tcl)
+	  $(CLUSTER_BLOCKS) $(OPENROAD_mlse_cluster) flow/views.tcl)
 
 $(CLUSTER_VIEWS).lef: $(CLUSTER_VIEWS)_SS.lib
 	@test -s $@
