@@ -677,3 +677,19 @@ the engine's output and the spine's register, so the pass cannot meet the
 hold at FF went from -2.6 to +0.2 ps. Delay cells at the boundary, with the
 rerouting they need, were tried in the same run and left the router with 20
 and then hundreds of violations.
+
+The ECO stage's rerouting left the top with 4 shorts in run record 13: three
+on M6, where a dealer net crossing engine 4 stepped onto one of the engine's
+VSS straps between the top's via stacks onto it, and one on M4 against a via
+patch of the power grid in the spine. Routed again on the same guides, both
+nets made the same shorts. A stage of its own after the ECO stage
+(``flow/shorts.tcl``) therefore takes each signal net named in a short off
+the layout, has the global router guide it again with no capacity on the
+shorted layer within 2 um of the marker, and routes it on the new guides
+from the routed wires of every other net. A round is kept only if the
+router ends it with fewer violations than it began with, and a level runs
+at most two rounds; the engine, whose router ends clean, passes its ECO
+database through unchanged. With a 4 um halo the collector's net lost M4
+over 8 um of the spine, and one round of the router ran for 52 minutes on
+one thread before the run was stopped; with 2 um the top's router ended its
+first round at 0 violations (run record 14).

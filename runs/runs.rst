@@ -161,3 +161,12 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 1,527 after global routing (run 11)
      - 4 router shorts (run 12's wires)
      - 28,462 instances, 437,827 with fill
+   * - 14_top_shorts (top)
+     - top
+     - GDS; run 13's ECO database through a shorts stage that routes the shorted nets again on new guides
+     - +17.2
+     - 0
+     - +3.0 (flat +0.1)
+     - 1,527 after global routing (run 11)
+     - 0 router violations
+     - 28,462 instances, 437,827 with fill

@@ -14,12 +14,12 @@ The design is **not signed off**. The engine passes every sign-off check
 (`SIGNOFF PASS`, run record 11, the same layout and figures as runs 08 and 10).
 The top is built on the engine's final views and routed to GDS; its ECO
 stage adds delay cells for hold and reroutes, then moves cells on the engine
-boundary's hold paths to RVT, after which it meets setup and hold in
-sign-off at every corner and in flat timing of both levels at SS and FF (run
-record 13). It
-misses clock slew and data slew on nets routed round the collector, and
-leaves 4 router shorts; its sign-off run ends `SIGNOFF OPEN`, with every miss
-under a pending row and its figure (run record 13).
+boundary's hold paths to RVT, and a last stage routes the router's shorted
+nets again, after which the top meets setup and hold in sign-off at every
+corner and in flat timing of both levels at SS and FF, and its routing, LVS
+and DRC checks pass (run record 14). It misses clock slew and data slew on
+nets routed round the collector; its sign-off run ends `SIGNOFF OPEN`, with
+every miss under a pending row and its figure (run record 14).
 
 ![top, routed](runs/cluster_final.png)
 
@@ -27,9 +27,9 @@ under a pending row and its figure (run record 13).
 
 Engine figures come from `signoff run signoff/mlse_engine.toml` on the engine
 rebuilt from the committed flow (run record 11; its figures equal those of run
-records 08 and 10). Top figures are from run record 13: run 11's routed top,
-on the engine's final views, taken through the current ECO stage, fill and
-GDS; the flow's own reports with estimated parasitics up to global routing,
+records 08 and 10). Top figures are from run record 14: run 11's routed top,
+on the engine's final views, taken through the current ECO and shorts
+stages, fill and GDS; the flow's own reports with estimated parasitics up to global routing,
 extracted ones after it, and its sign-off run. Bench figures are from the engine's sign-off run. All runs are
 listed in [runs/runs.rst](runs/runs.rst).
 
@@ -37,18 +37,18 @@ listed in [runs/runs.rst](runs/runs.rst).
 |---|---|---|---|
 | core clock, engine | 900 MHz at SS, 5% OCV, 33 ps setup uncertainty | setup +12.0 ps, sign-off, extracted | 11 |
 | hold, engine | FF, 8 ps uncertainty | +3.9 ps, sign-off, extracted | 11 |
-| core clock, top | as above | setup +17.5 ps at SS after 59 SLVT swaps, 264 hold delay cells and 3 RVT swaps, sign-off, extracted | 13 |
-| hold, top | as above | +2.5 ps at FF (met at every corner), sign-off, extracted; flat timing of both levels +0.2 ps at FF; 3,221 hold cells after the tree and 264 in the ECO stage | 13 |
-| clock slew | 60 ps at TT (sign-off) | engine 56.0 ps (run 11); top 106.6 ps on 331 of 5,779 pins, sign-off (open) | 13 |
+| core clock, top | as above | setup +17.2 ps at SS after 59 SLVT swaps, 264 hold delay cells and 3 RVT swaps, sign-off, extracted | 14 |
+| hold, top | as above | +3.0 ps at FF (met at every corner), sign-off, extracted; flat timing of both levels +0.1 ps at FF; 3,221 hold cells after the tree and 264 in the ECO stage | 14 |
+| clock slew | 60 ps at TT (sign-off) | engine 56.0 ps (run 11); top 106.6 ps on 333 of 5,779 pins, sign-off (open) | 14 |
 | throughput | 6 pairs per cycle (goal 5,990 per 1,000 cycles) | 4,500 per 1,000 cycles with six engines (open) | bench |
 | latency | at most 1,200 cycles at or below the rated load | 1,015 cycles worst (run `slow`), 790 at the rated load | bench |
 | engine size | about 30,000 instances, ceiling 60,000 | 55,640 cells synthesized, 63,202 placed cells | 11 |
 | top size | about 13,000 instances, ceiling 26,000 | 28,462 instances before fill, 3,283 of them taps | 13 |
-| SLVT share | at most 32% of instances | engine 1.0% (run 11), top 0.4% (`make check-targets-*`) | 13 |
+| SLVT share | at most 32% of instances | engine 1.0% (run 11), top 0.4% (`make check-targets-*`) | 14 |
 | engine outline | about 1.6:1, 46% starting utilization | core 120.42 x 194.40 um (1.61:1), 45.6% | 11 |
 | top channels | at most 12 um | spine 11.88 um, channels 10.04 um | 11 |
 | static IR, engine share | 0.6% at virus power (3% per rail at 1.25 x virus power, shared) | 0.590% (VSS), estimate: SRAM power as specified | 11 |
-| static IR, top share | 1.8% at virus power | VDD 1.039%, VSS 1.019% (`make ir-maps`); clock-buffer drop over both levels 1.51% against 1.6% | 13 |
+| static IR, top share | 1.8% at virus power | VDD 1.039%, VSS 1.019% (`make ir-maps`); clock-buffer drop over both levels 1.51% against 1.6% | 14 |
 | scan | chains of one clock, at most 1,500 flops | engine 4 chains of at most 1,358; top 4 clk chains of at most 1,400 and one fclk chain of 176 | 11 |
 | coverage | 90% lines and branches | engine 100% and 100%, top 99.83% and 99.57% | 05 |
 
@@ -71,10 +71,11 @@ Engine figures below are from run record 11 (flow of commit `5b1c30a`; the
 engine's flow is unchanged since, and its ECO stage of commit `281fd6c`, and
 again a draft of that of commit `77872cd` which differs from it in settings
 the engine does not use, was seen to reproduce the engine's ECO database byte
-for byte). Top figures are from run record 13, built with the flow of commit
-`77872cd`; its first two ECO passes reproduce run 12's database byte for
-byte, and its third pass was run by hand after the make run stopped (run
-record 13).
+for byte). Top figures are from run record 14: run 13's ECO database (flow of commit
+`77872cd`, whose first two ECO passes reproduce run 12's database byte for
+byte and whose third pass was run by hand after the make run stopped, run
+record 13), then the shorts stage, fill and GDS with the flow of commit
+`ad3f605`.
 
 Closed:
 - specification, interface, review table, physical plan and integration notes in `doc/`
@@ -82,20 +83,19 @@ Closed:
 - full RTL in `rtl/`, the macro models in `tb/macros/`, and the self-checking testbench `tb/mlse_tb.sv` (eleven runs, all pass at both levels)
 - coverage at both levels above 90%, mutants above their bars, both in CI
 - engine: scan stitching, clock tree, routing, ECO, fill, GDS and views; its sign-off run passes every check (run 11, the layout of runs 08 and 10)
-- top: built on the engine's final views, so its layout agrees with the engine's abstract (sign-off's macros items pass); scan stitching, power grid with bumps, clock tree with the engines on a trunk of their own and leaves mended for clock slew before routing, global and detailed routing, fill and GDS (run 11); an ECO stage in two passes with setup swaps, Vt swaps for slew and delay-cell chains for hold judged at every corner, rerouted (run 12), and a third pass that moves the engine boundary's hold paths to RVT and routes nothing (run 13); LEF and Liberty views for SS, TT and FF, one session a corner, from run 13's layout
-- top timing: setup and hold met at SS, TT and FF in both modes, extracted (run 13)
-- flat timing of both levels, from each level's final netlist and SPEF: setup and hold met at SS and FF in `func` and `shift` (setup +12.0 ps inside an engine, hold +0.2 ps at FF across the engine boundary, run 13)
-- the top's sign-off run ends `SIGNOFF OPEN`: 23 groups pass, and every miss lies under a pending row with its figure (run 13)
+- top: built on the engine's final views, so its layout agrees with the engine's abstract (sign-off's macros items pass); scan stitching, power grid with bumps, clock tree with the engines on a trunk of their own and leaves mended for clock slew before routing, global and detailed routing, fill and GDS (run 11); an ECO stage in two passes with setup swaps, Vt swaps for slew and delay-cell chains for hold judged at every corner, rerouted (run 12), and a third pass that moves the engine boundary's hold paths to RVT and routes nothing (run 13); a shorts stage that routes the router's last shorted nets again on new guides, after which the router ends at 0 violations and sign-off's routing, LVS and DRC checks pass (run 14); LEF and Liberty views for SS, TT and FF, one session a corner, from run 14's layout
+- top timing: setup and hold met at SS, TT and FF in both modes, extracted (run 14)
+- flat timing of both levels, from each level's final netlist and SPEF: setup and hold met at SS and FF in `func` and `shift` (setup +12.0 ps inside an engine, hold +0.1 ps at FF across the engine boundary, run 14)
+- the top's sign-off run ends `SIGNOFF OPEN`: 26 groups pass, and every miss lies under a pending row with its figure (run 14b)
 - clock-driver spacing at both levels: 0 drivers of x8 or more in the engine, 2 at the top, 93.47 um apart (`make check-targets-*`, run 11)
 - own checks, each seen to fail on a bad input: floorplan and scan targets, layout targets (SLVT, utilization, aspect, channels, reserved bands, clock driver spacing), clock-buffer IR over both levels, IR maps, scan shift simulation, flat timing, four-state reset check
 
 Open, with their figures in `signoff/pending` where sign-off judges them:
-- top routing: the ECO stage's rerouting ends with 4 shorts, 3 where a long dealer net crosses an engine and drops onto its M6 supply strap, 1 on M4 in the spine beside the collector; LVS finds 1 short and the DRC deck 2 markers there (run 13, run 12's wires)
-- top clock slew: 106.6 ps at TT on 331 of 5,779 pins against 60 ps, on the leaves of the collector's gated order-entry clocks, which span up to 46 um and lie on M2 and M3; data slew: 44 pins over 0.32 ns at SS, worst 0.87 ns (sign-off), on spine nets 130 to 160 um long routed round the collector (run 13)
+- top clock slew: 106.6 ps at TT on 333 of 5,779 pins against 60 ps, on the leaves of the collector's gated order-entry clocks, which span up to 46 um and lie on M2 and M3; data slew: 47 pins over 0.32 ns at SS, worst 0.87 ns (sign-off), on spine nets 130 to 160 um long routed round the collector, and on the dealer net that the shorts stage led round engine 4 (run 14)
 - throughput goal, 4,500 against 5,990
-- the boundary's hold margin: 14 of 15 endpoints stay under the ECO stage's 12 ps target at the engine boundary as the engine's view reads them, since no top-level cell lies on their paths; flat timing meets hold there by 0.2 ps (run 13)
+- the boundary's hold margin: 14 of 15 endpoints stay under the ECO stage's 12 ps target at the engine boundary as the engine's view reads them, since no top-level cell lies on their paths; flat timing meets hold there by 0.1 ps (run 14)
 - flat timing in shift mode holds the scan flops' SE pins rather than the port, because OpenSTA passes no edge through a clock gate whose test enable is held at 1
-- `make signoff` has not been run from a clean checkout in one go: its stages and checks have each been run through their own make targets. From the stage times on record it takes about seven hours (engine about 1.7 h, top about 3.3 h, the two sign-off runs and the own checks about 2 h)
+- `make signoff` in one go from a clean checkout: a run from commit `1368548`, which has no shorts stage, is under way. Both of its levels came out equal byte for byte to the databases of run 11 (engine) and run 13 (top, its hand-run third ECO pass included), in 1.8 h and 3.3 h; its sign-off runs and own checks had not ended when this status was written. The shorts stage and what follows it have been run through their own make targets only
 
 ## Use
 
