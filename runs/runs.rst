@@ -170,3 +170,12 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 1,527 after global routing (run 11)
      - 0 router violations
      - 28,462 instances, 437,827 with fill
+   * - 15_clean_make_signoff (both)
+     - both
+     - ``make signoff`` from a clean checkout of commit 1368548: both levels rebuilt equal to runs 11 and 13, both sign-off runs and every own check
+     - +17.5
+     - 0
+     - +2.5 (flat +0.2)
+     - 1,527 after global routing
+     - 4 router shorts (run 13's design)
+     - 28,462 instances, 437,827 with fill

@@ -95,7 +95,7 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
 - throughput goal, 4,500 against 5,990
 - the boundary's hold margin: 14 of 15 endpoints stay under the ECO stage's 12 ps target at the engine boundary as the engine's view reads them, since no top-level cell lies on their paths; flat timing meets hold there by 0.1 ps (run 14)
 - flat timing in shift mode holds the scan flops' SE pins rather than the port, because OpenSTA passes no edge through a clock gate whose test enable is held at 1
-- `make signoff` in one go from a clean checkout: a run from commit `1368548`, which has no shorts stage, is under way. Both of its levels came out equal byte for byte to the databases of run 11 (engine) and run 13 (top, its hand-run third ECO pass included), in 1.8 h and 3.3 h; its sign-off runs and own checks had not ended when this status was written. The shorts stage and what follows it have been run through their own make targets only
+- `make signoff` in one go from a clean checkout ran at commit `1368548`, before the shorts stage: it rebuilt the engine equal byte for byte to run 11 and the top equal to run 13 (its hand-run third ECO pass included), and every step passed, the engine's sign-off with `SIGNOFF PASS` and the top's with run 13's `SIGNOFF OPEN`, in 6 h 9 min (run record 15). The shorts stage and what follows it have been run through their own make targets only, not yet inside a clean `make signoff`
 
 ## Use
 
@@ -109,7 +109,7 @@ description, the bench, mutants and coverage, runs the four-state reset check
 and its bad-input twin, places the engine, runs the early sign-off on the placed
 engine and on the top's netlist, and checks the floorplan and scan targets,
 including a run on a deliberately turned macro that must fail. In a fresh clone
-it took about 21 minutes before coverage was added.
+of commit `0e42a48`, with an empty HOME, its 12 tests passed in 23 minutes.
 
 | make target | what it builds |
 |---|---|
