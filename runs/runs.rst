@@ -179,3 +179,12 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 1,527 after global routing
      - 4 router shorts (run 13's design)
      - 28,462 instances, 437,827 with fill
+   * - 16_make_signoff_current (both)
+     - both
+     - ``make signoff`` at commit 11512f4 on run 15's build folder: the shorts stage and every step after it ran inside the target, equal to run 14
+     - +17.2
+     - 0
+     - +3.0 (flat +0.1)
+     - 1,527 after global routing
+     - 0 router violations
+     - 28,462 instances, 437,827 with fill

@@ -95,7 +95,7 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
 - throughput goal, 4,500 against 5,990
 - the boundary's hold margin: 14 of 15 endpoints stay under the ECO stage's 12 ps target at the engine boundary as the engine's view reads them, since no top-level cell lies on their paths; flat timing meets hold there by 0.1 ps (run 14)
 - flat timing in shift mode holds the scan flops' SE pins rather than the port, because OpenSTA passes no edge through a clock gate whose test enable is held at 1
-- `make signoff` in one go from a clean checkout ran at commit `1368548`, before the shorts stage: it rebuilt the engine equal byte for byte to run 11 and the top equal to run 13 (its hand-run third ECO pass included), and every step passed, the engine's sign-off with `SIGNOFF PASS` and the top's with run 13's `SIGNOFF OPEN`, in 6 h 9 min (run record 15). The shorts stage and what follows it have been run through their own make targets only, not yet inside a clean `make signoff`
+- `make signoff` from a clean checkout: it ran from an empty build folder at commit `1368548`, before the shorts stage, rebuilding the engine equal byte for byte to run 11 and the top equal to run 13, with every step passing, in 6 h 9 min (run record 15). At commit `11512f4` it ran again on that run's build folder: the stages whose inputs were unchanged were kept, and the shorts stage, finishing, stream-out, views, hand-off, both sign-off runs and every own check ran inside the target and passed, equal byte for byte to run 14, in 2 h 20 min (run record 16). A run from an empty folder at the current flow has not been made; from the stage times on record it takes about 6 h 45 min
 
 ## Use
 
