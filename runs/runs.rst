@@ -188,3 +188,12 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 1,527 after global routing
      - 0 router violations
      - 28,462 instances, 437,827 with fill
+   * - 17_top_clock_slew_trial (top, not adopted)
+     - top
+     - detailed routing; a scratch trial that judges the clock-slew step on a global routing and repairs once more before a third global routing
+     - -7.1 (routed, before the ECO stage)
+     - not read
+     - not read
+     - 1,970 after global routing
+     - 658 router violations (run 11: 249)
+     - not read
