@@ -132,3 +132,82 @@ buffers of fewer than four sinks; the placement's cell padding in the
 collector, so that the copies and repair cells find room; then the full
 stage chain through the ECO stage and sign-off, started at the beginning of
 a working session.
+
+The trial's change, as a patch to the flow of commit ``a10f2e5``:
+
+.. code-block:: diff
+
+   diff --git a/flow/clock_slew.tcl b/flow/clock_slew.tcl
+   index 2831f6b..f1f992c 100644
+   --- a/flow/clock_slew.tcl
+   +++ b/flow/clock_slew.tcl
+   @@ -27,8 +27,22 @@ set target $clock_slew_preroute
+    set report [open $build/reports/clock_slew.txt w]
+    set index 0
+    set rounds 3
+   +# a level that sets clock_slew_routed judges the slews on a global routing
+   +# of the whole design, made again each round: clock leaves are routed as
+   +# signals, on M2 and M3 round the congestion, and the placement's estimates
+   +# read them as straight wires on M5
+   +if {[info exists clock_slew_routed] && $clock_slew_routed} {
+   +  foreach {layer adjustment} $layer_adjustments {
+   +    set_global_routing_layer_adjustment $layer $adjustment
+   +  }
+   +}
+    for {set round 0} {$round <= $rounds} {incr round} {
+   -  estimate_parasitics -placement
+   +  if {[info exists clock_slew_routed] && $clock_slew_routed} {
+   +    global_route -congestion_iterations $global_route_rounds -allow_congestion
+   +    estimate_parasitics -global_routing
+   +  } else {
+   +    estimate_parasitics -placement
+   +  }
+      # the pins' slews are read from the timing graph, which is brought up to
+      # date with the round's changes first
+      sta::find_delays
+   diff --git a/flow/global_route.tcl b/flow/global_route.tcl
+   index 7b8ff21..8ea242c 100644
+   --- a/flow/global_route.tcl
+   +++ b/flow/global_route.tcl
+   @@ -26,6 +26,21 @@ detailed_placement
+    check_placement -verbose
+    global_route -congestion_iterations $rounds -congestion_report_file $build/reports/grt_congestion_repair.rpt \
+      -verbose {*}$route_args
+   +# the second routing sends some of the repaired nets round the congestion
+   +# again; a level that sets global_slew_rounds mends their slews on it and
+   +# routes again, that many times
+   +if {[info exists global_slew_rounds]} {
+   +  for {set round 1} {$round <= $global_slew_rounds} {incr round} {
+   +    estimate_parasitics -global_routing
+   +    repair_design
+   +    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+   +    with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
+   +    detailed_placement
+   +    check_placement -verbose
+   +    global_route -congestion_iterations $rounds \
+   +      -congestion_report_file $build/reports/grt_congestion_slew_$round.rpt -verbose {*}$route_args
+   +  }
+   +}
+    # the routes are read before antenna repair, after which a routing with
+    # congestion left has none to estimate from (EST-0005)
+    estimate_parasitics -global_routing
+   diff --git a/flow/mlse_cluster_route.tcl b/flow/mlse_cluster_route.tcl
+   index 82593a6..cf409f1 100644
+   --- a/flow/mlse_cluster_route.tcl
+   +++ b/flow/mlse_cluster_route.tcl
+   @@ -27,6 +27,7 @@ set clock_trunk_step 40
+    # 5,779 over it, and the placement's estimates after the tree already put 465
+    # over. Before routing, leaves are mended to 45 ps at TT on those estimates
+    set clock_slew_preroute 55
+   +set clock_slew_routed 1
+
+    # repair after the tree, with the engine's setup margin. Hold repair may use
+    # the slow-flavour delay cells: in the first routed pass 6,078 hold buffers,
+   @@ -47,6 +48,7 @@ set layer_adjustments {M2 0.2 M3 0.15 M4 0.05 M5 0.1 M6 0.05 M7 0.05}
+    # runs a bounded number of rounds and leaves the rest to the detailed router
+    set global_router_args {-allow_congestion}
+    set global_route_rounds 15
+   +set global_slew_rounds 1
+
+    # detailed routing. In the first routed pass the spine's congestion left about
+    # 3,000 violations after eight rounds, falling by 4% a round. With the hold
