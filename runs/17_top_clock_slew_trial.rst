@@ -124,10 +124,16 @@ stage, but the detailed router ends with 2.6 times the violations: 616 of
 its 658 lie in one 40 um square over the collector's order entries (x 240
 to 280 um, y 200 to 240 um), against 177 of run 11's 249 (the routers'
 reports, counted by the corner of each marker). Its worst clock pin is worse than run 11's: tree buffers with two
-or three far sinks, which the step does not copy. The ECO stage was started
-on it and stopped unfinished when the work had to be put down; whether its
-rerouting clears 658 violations as it cleared 249 in run 12 is not known.
-Not adopted. Next, in this order: the same step with copies for tree
+or three far sinks, which the step does not copy.
+
+The ECO stage was started on it and stopped in its second pass, unfinished,
+when the work had to be put down. Its first pass added 38 hold cells and
+rerouted 711 nets; the router went 8,807  2,134  1,628  1,189  882  710  690
+609  550  479  354  251  197 by round, against run 12's first pass, which
+rerouted 3,157 nets and ended at 13 (14,120 in its first round). After that
+pass the stage read 117.9 ps as the worst clock pin at TT, with 41 pins over
+60 ps, and moved 26 cells to SLVT for setup. Whether the later passes clear
+the rest is not known. Not adopted. Next, in this order: the same step with copies for tree
 buffers of fewer than four sinks; the placement's cell padding in the
 collector, so that the copies and repair cells find room; then the full
 stage chain through the ECO stage and sign-off, started at the beginning of

@@ -195,5 +195,5 @@ propagated clocks and parasitics extracted by OpenRCX.
      - not read
      - not read
      - 1,970 after global routing
-     - 658 router violations (run 11: 249)
+     - 658 router violations (run 11: 249); 197 after the ECO stage's first pass (run 12: 13)
      - not read

@@ -91,7 +91,7 @@ Closed:
 - own checks, each seen to fail on a bad input: floorplan and scan targets, layout targets (SLVT, utilization, aspect, channels, reserved bands, clock driver spacing), clock-buffer IR over both levels, IR maps, scan shift simulation, flat timing, four-state reset check
 
 Open, with their figures in `signoff/pending` where sign-off judges them:
-- top clock slew: 106.6 ps at TT on 333 of 5,779 pins against 60 ps, on the leaves of the collector's gated order-entry clocks, which span up to 46 um and lie on M2 and M3; data slew: 47 pins over 0.32 ns at SS, worst 0.87 ns (sign-off), on spine nets 130 to 160 um long routed round the collector, and on the dealer net that the shorts stage led round engine 4 (run 14). A trial that judges the clock-slew step on a global routing and repairs once more before a third global routing left 38 clock pins over 60 ps and 51 data pins over 0.32 ns on its routed database, against run 11's 341 and 77, but its detailed router ended at 658 violations against 249; it was not adopted (run record 17)
+- top clock slew: 106.6 ps at TT on 333 of 5,779 pins against 60 ps, on the leaves of the collector's gated order-entry clocks, which span up to 46 um and lie on M2 and M3; data slew: 47 pins over 0.32 ns at SS, worst 0.87 ns (sign-off), on spine nets 130 to 160 um long routed round the collector, and on the dealer net that the shorts stage led round engine 4 (run 14). A trial that judges the clock-slew step on a global routing and repairs once more before a third global routing left 38 clock pins over 60 ps and 51 data pins over 0.32 ns on its routed database, against run 11's 341 and 77, but its detailed router ended at 658 violations against 249, and 197 were left after the ECO stage's first pass against 13; it was not adopted (run record 17)
 - throughput goal, 4,500 against 5,990
 - the boundary's hold margin: 14 of 15 endpoints stay under the ECO stage's 12 ps target at the engine boundary as the engine's view reads them, since no top-level cell lies on their paths; flat timing meets hold there by 0.1 ps (run 14)
 - flat timing in shift mode holds the scan flops' SE pins rather than the port, because OpenSTA passes no edge through a clock gate whose test enable is held at 1
@@ -109,7 +109,7 @@ description, the bench, mutants and coverage, runs the four-state reset check
 and its bad-input twin, places the engine, runs the early sign-off on the placed
 engine and on the top's netlist, and checks the floorplan and scan targets,
 including a run on a deliberately turned macro that must fail. In a fresh clone
-of commit `0e42a48`, with an empty HOME, its 12 tests passed in 23 minutes.
+of commit `adb40b9`, with an empty HOME, its 12 tests passed in 22 minutes.
 
 | make target | what it builds |
 |---|---|
