@@ -271,6 +271,138 @@ foreach a $chain_drivers {
   }
 }
 
+# port registers: sign-off holds the registers on port paths to 5% of the
+# period about the mean clock arrival at every corner. In run 18 the feed and
+# deskew registers in the west margin were clocked 57.7 ps after the mean at
+# SS: their leaves hang 200 um from the root, two repair buffers down, and
+# those repair buffers had been swapped to x6. Where a port register stands
+# more than clock_port_bound after the mean at SS on the placement's
+# estimates, its leaf takes the tree's largest buffer and the repair buffers
+# above it take clock_port_driver, if no other driver of x8 or more stands
+# within the spacing rule
+proc port_registers {} {
+  set found {}
+  foreach port [get_ports *] {
+    if {[get_name $port] in [list $::clock_balance_port {*}$::async_inputs]} continue
+    if {[get_property $port direction] eq "input"} {
+      set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+      set ends [lmap path $paths {get_property $path endpoint}]
+    } else {
+      set paths [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000]
+      set ends [lmap path $paths {get_property $path startpoint}]
+    }
+    foreach pin $ends {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} continue
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL"} {
+        dict set found [$inst getName] $clock
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc mid_arrival {iterm corner} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $::clock_balance_port $corner]} {
+    return ""
+  }
+  sta::time_sta_ui [dict get $times $::clock_balance_port $corner]
+}
+
+proc port_spread {label iterms} {
+  global report
+  foreach corner {SS FF} {
+    set mean [mean_clock_arrival $::clock_balance_port $corner]
+    set offsets {}
+    foreach iterm $iterms {
+      set time [mid_arrival $iterm $corner]
+      if {$time ne ""} {
+        lappend offsets [expr {$time - $mean}]
+      }
+    }
+    puts $report [format "%s: %d port registers at %s from %+.1f to %+.1f ps of the mean %.1f ps" \
+      $label [llength $offsets] $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+  }
+}
+
+# the buffers of the clock tree, from the port through buffers and gates
+proc tree_buffers {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer [$inst getMaster]]} {
+        lappend found $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[is_gate [$inst getMaster]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set next [[$inst findITerm GCLK] getNet]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc clear_of_large_drivers {inst distance} {
+  global root dbu
+  lassign [$inst getLocation] x y
+  foreach other [tree_buffers $root] {
+    if {$other eq $inst || ![large_driver [$other getMaster]]} continue
+    lassign [$other getLocation] ox oy
+    if {hypot($x - $ox, $y - $oy) / double($dbu) < $distance} {
+      return 0
+    }
+  }
+  return 1
+}
+
+estimate_parasitics -placement
+set port_iterms [port_registers]
+port_spread "port registers before" $port_iterms
+set port_mean [mean_clock_arrival $clock_balance_port SS]
+set port_driver [[ord::get_db] findMaster $clock_port_driver]
+set late_leaves {}
+foreach iterm $port_iterms {
+  set time [mid_arrival $iterm SS]
+  if {$time eq "" || $time - $port_mean <= $clock_port_bound} continue
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [is_buffer [[$driver getInst] getMaster]]} {
+    dict set late_leaves [[$driver getInst] getName] [$driver getInst]
+  }
+}
+set resized_leaves 0
+set resized_repairs {}
+foreach leaf [dict values $late_leaves] {
+  if {[$leaf getMaster] ne $leaf_buffer} {
+    $leaf swapMaster $leaf_buffer
+    incr resized_leaves
+  }
+  set inst $leaf
+  while {1} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[dict exists $existing [$inst getName]] || ![is_buffer [$inst getMaster]]} break
+    if {[$inst getMaster] eq $port_driver || [dict exists $resized_repairs [$inst getName]]} continue
+    if {[clear_of_large_drivers $inst 20.0]} {
+      $inst swapMaster $port_driver
+      dict set resized_repairs [$inst getName] 1
+    }
+  }
+}
+puts $report "port registers over $clock_port_bound ps after the mean at SS: [dict size $late_leaves] leaves, $resized_leaves of them to [$leaf_buffer getName]; repair buffers above them to $clock_port_driver: [join [dict keys $resized_repairs] {, }]"
+estimate_parasitics -placement
+port_spread "port registers after" $port_iterms
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -26,6 +26,12 @@ set clock_macro_pins {^clk$}
 set clock_balance_port clk
 set clock_max_wire_length 100
 set clock_trunk_step 40
+# registers on port paths more than this after the mean at SS on the
+# placement's estimates get stronger leaves and repair buffers above them
+# (flow/clock_balance.tcl); routing added 5 ps to the placement's figure in
+# run 18, and sign-off allows 55.6 ps
+set clock_port_bound 30
+set clock_port_driver BUFx12f_ASAP7_75t_L
 # sign-off holds clock pins to 60 ps at TT; in run 10 routing left 742 of
 # 5,779 over it, and the placement's estimates after the tree already put 465
 # over. Before routing, leaves are mended to 45 ps at TT on those estimates
