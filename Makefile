@@ -324,11 +324,11 @@ check-bump-sources: $(CLUSTER)/2_floorplan.odb
 SIGNOFF_JOBS ?= 8
 ENGINE_SIGNOFF_JOBS ?= 6
 ENGINE_STEPS := \
-  "signoff run signoff/mlse_engine.toml -j $(ENGINE_SIGNOFF_JOBS)" \
+  "signoff run signoff/mlse_engine.toml -j $(ENGINE_SIGNOFF_JOBS) --record" \
   "$(MAKE) -o $(ENGINE)/3_place.odb check-floorplan" \
   "$(MAKE) check-targets-engine" "$(MAKE) scan-shift-engine"
 CLUSTER_STEPS := \
-  "signoff run signoff/mlse_cluster.toml -j $(SIGNOFF_JOBS)" \
+  "signoff run signoff/mlse_cluster.toml -j $(SIGNOFF_JOBS) --record" \
   "$(MAKE) -o $(CLUSTER)/2_floorplan.odb check-bump-sources" \
   "$(MAKE) check-targets-cluster" "$(MAKE) top-outline" "$(MAKE) scan-shift-cluster" \
   "$(MAKE) flat-timing" "$(MAKE) reset-x" "$(MAKE) reset-x-gates" "$(MAKE) order-limit"

@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: checks/flat_timing.sh OUT, with ENGINE_NETLIST, CLUSTER_NETLIST,
-# ENGINE_SPEF, CLUSTER_SPEF and FLAT_STAGE (final or placed) set
+# ENGINE_SPEF, CLUSTER_SPEF, FLAT_HANDOFF (the top's hand-off folder) and
+# FLAT_STAGE (final or placed) set
 set -u -o pipefail
 
 out=$1
@@ -15,9 +16,10 @@ for name in ENGINE_NETLIST CLUSTER_NETLIST FLAT_STAGE; do
   [ -n "${!name:-}" ] || fail "$name is not set"
 done
 if [ "$FLAT_STAGE" = final ]; then
-  [ -n "${ENGINE_SPEF:-}" ] && [ -n "${CLUSTER_SPEF:-}" ] || fail "ENGINE_SPEF and CLUSTER_SPEF must be set"
+  [ -n "${ENGINE_SPEF:-}" ] && [ -n "${CLUSTER_SPEF:-}" ] && [ -n "${FLAT_HANDOFF:-}" ] \
+    || fail "ENGINE_SPEF, CLUSTER_SPEF and FLAT_HANDOFF must be set"
 fi
-export ENGINE_NETLIST CLUSTER_NETLIST FLAT_STAGE ENGINE_SPEF=${ENGINE_SPEF:-} CLUSTER_SPEF=${CLUSTER_SPEF:-}
+export ENGINE_NETLIST CLUSTER_NETLIST FLAT_STAGE ENGINE_SPEF=${ENGINE_SPEF:-} CLUSTER_SPEF=${CLUSTER_SPEF:-} FLAT_HANDOFF=${FLAT_HANDOFF:-}
 rm -rf "$out"
 mkdir -p "$out"
 

@@ -85,20 +85,52 @@ if {$stage eq "final"} {
       fail "no parasitics $file"
     }
   }
-  read_parasitics $::env(CLUSTER_SPEF)
-  foreach engine $engines file $engine_spefs {
-    read_parasitics $file $engine
-  }
-  elapsed "parasitics read"
 } else {
   puts "note: placed netlists, no parasitics and ideal clocks"
 }
 
-# constraints; the sourced sdc.tcl measures the tree once clock_tree_built is set
+# constraints: the project's SDC. On placed netlists its clocks are ideal. On
+# the final netlists its port budgets count from the register that the top's
+# own timing found nearest the mean clock arrival of the top's registers, as
+# named in the top's stand-alone SDC of the hand-off. Measured here, that mean
+# would take in the engines' registers too and move every port budget of the
+# top, so the measurement that the SDC sources is left out and at_mean_arrival
+# returns the top's own reference
 set ::clock_tree_built [expr {$stage eq "final"}]
 set sdc constraints/mlse_cluster.$mode.sdc
 if {![file exists $sdc]} {
   fail "no constraints $sdc"
+}
+if {$stage eq "final"} {
+  set handoff [file join $::env(FLAT_HANDOFF) mlse_cluster.$mode.sdc]
+  if {![file exists $handoff]} {
+    fail "no stand-alone SDC $handoff"
+  }
+  set channel [open $handoff]
+  set handoff_text [read $channel]
+  close $channel
+  foreach clock {clk fclk} {
+    if {![regexp "set_input_delay \\S+ -clock \\\[get_clocks \\{$clock\\}\\\] \[^\n\]* -reference_pin \\\[get_pins \\{(\[^\}\]+)\\}\\\]" \
+        $handoff_text -> pin]} {
+      fail "$handoff names no reference pin for $clock"
+    }
+    set reference($clock) $pin
+    puts "note: port budgets on $clock count from $pin, as in $handoff"
+  }
+  proc at_mean_arrival {clock} {
+    list -clock $clock -reference_pin [get_pins $::reference($clock)]
+  }
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set measure "source /opt/signoff/sdc.tcl\n"
+  if {[string first $measure $text] < 0} {
+    fail "$sdc does not source the measurement of the mean clock arrival"
+  }
+  set sdc $out/mlse_cluster.$mode.sdc
+  set channel [open $sdc w]
+  puts -nonewline $channel [string map [list $measure ""] $text]
+  close $channel
 }
 set log [quietly { read_sdc $sdc }]
 puts -nonewline $log
@@ -116,13 +148,42 @@ if {$stage eq "final"} {
 # OpenSTA passes no rising edge through a clock gate whose test enable is held
 # at 1, which leaves every gated flop without a clock. In shift mode the case
 # analysis therefore moves from the scan_en port to the scan flops' SE pins,
-# and scan_en, held by sign-off, reaches the clock gates with a zero budget
+# and scan_en, which sign-off holds at 1, reaches the clock gates with the
+# budgets and the reference of the first chain's scan input
 if {$mode eq "shift"} {
+  set budgets {}
+  if {$stage eq "final"} {
+    foreach line [split $handoff_text "\n"] {
+      if {![string match {set_input_delay *} $line] || ![string match {*-clock \[get_clocks {clk}\]*} $line]
+          || ![string match {*\[get_ports {scan_in\[0\]}\]} $line]} continue
+      if {![regexp {^set_input_delay (\S+) .* -(min|max) } $line -> delay side]} {
+        fail "$handoff: no delay and side in: $line"
+      }
+      set scan_reference ""
+      regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> scan_reference
+      dict set budgets $side [list $delay $scan_reference]
+    }
+    if {![dict exists $budgets min] || ![dict exists $budgets max]} {
+      fail "$handoff: no min and max input delay of scan_in\[0\] on clk"
+    }
+  } else {
+    set budgets {min {0 {}} max {0 {}}}
+  }
   unset_case_analysis [get_ports scan_en]
   set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
   set_case_analysis 1 $scan_enables
-  set_input_delay 0 -clock clk [get_ports scan_en]
-  puts "note: shift mode holds [llength $scan_enables] scan flop SE pins at 1 instead of the scan_en port"
+  dict for {side budget} $budgets {
+    lassign $budget delay scan_reference
+    set options [list -clock clk -$side]
+    if {$scan_reference ne ""} {
+      lappend options -reference_pin [get_pins $scan_reference]
+    }
+    if {$side eq "max"} {
+      lappend options -add_delay
+    }
+    set_input_delay $delay {*}$options [get_ports scan_en]
+  }
+  puts "note: shift mode holds [llength $scan_enables] scan flop SE pins at 1 instead of the scan_en port; scan_en takes the budgets of scan_in\[0\]: $budgets"
 }
 elapsed "constraints read"
 
@@ -132,14 +193,15 @@ set srams [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64 */fakeram7_256x3
 set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
-# the SDC sets port loads after the parasitics were read, and those count
-# only once they are read again. The top goes first, because an engine's
+# parasitics once the SDC has set the port loads, which count only in a
+# parasitic read that follows them. The top goes first, because an engine's
 # SPEF joins its port nets to the top's nets only when the top's are there
 if {$stage eq "final"} {
   read_parasitics $::env(CLUSTER_SPEF)
   foreach engine $engines file $engine_spefs {
     read_parasitics $file $engine
   }
+  elapsed "parasitics read"
   set annotation [quietly { report_parasitic_annotation -report_unannotated }]
   set file [open $out/annotation.txt w]
   puts $file $annotation

@@ -3,6 +3,8 @@ CLUSTER_NETLIST ?= $(CLUSTER)/6_final.v
 ENGINE_SPEF ?= $(ENGINE)/6_final.spef
 CLUSTER_SPEF ?= $(CLUSTER)/6_final.spef
 FLAT_STAGE ?= final
+# final netlists take the port reference of the top's stand-alone SDC
+FLAT_HANDOFF ?= $(HANDOFF)/mlse_cluster
 SCAN_SHIFT_OUT ?= build/scan_shift
 FLAT_OUT ?= $(CLUSTER)/flat
 FLAT_BAD_OUT ?= build/flat_timing_bad
@@ -42,16 +44,17 @@ scan-shift-bad:
 
 flat-timing:
 	ENGINE_NETLIST=$(ENGINE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) ENGINE_SPEF="$(ENGINE_SPEF)" \
-	  CLUSTER_SPEF=$(CLUSTER_SPEF) FLAT_STAGE=$(FLAT_STAGE) checks/flat_timing.sh $(FLAT_OUT)
+	  CLUSTER_SPEF=$(CLUSTER_SPEF) FLAT_STAGE=$(FLAT_STAGE) FLAT_HANDOFF=$(FLAT_HANDOFF) checks/flat_timing.sh $(FLAT_OUT)
 
-# the same run with the SPEF of engine 3 missing must fail on that file
+# the same run with the SPEF of engine 3 missing must fail on that file, and
+# one without the top's stand-alone SDC on that file
 flat-timing-bad:
 	@engines=$$(grep -c "^ *mlse_engine " $(CLUSTER_NETLIST)); spefs=""; \
 	for engine in $$(seq 0 $$((engines - 1))); do \
 	  if [ $$engine = 3 ]; then spefs="$$spefs $(FLAT_BAD_OUT)/missing_engine_3.spef"; else spefs="$$spefs $(ENGINE_SPEF)"; fi; \
 	done; \
 	if ENGINE_NETLIST=$(ENGINE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) ENGINE_SPEF="$$spefs" \
-	  CLUSTER_SPEF=$(CLUSTER_SPEF) FLAT_STAGE=final checks/flat_timing.sh $(FLAT_BAD_OUT) \
+	  CLUSTER_SPEF=$(CLUSTER_SPEF) FLAT_STAGE=final FLAT_HANDOFF=$(FLAT_HANDOFF) checks/flat_timing.sh $(FLAT_BAD_OUT) \
 	  > $(FLAT_BAD_OUT).log 2>&1; then \
 	  echo "flat timing passed without the SPEF of engine 3"; exit 1; fi; \
 	grep -E "^FAIL" $(FLAT_BAD_OUT).log; \
@@ -59,4 +62,14 @@ flat-timing-bad:
 	  grep -q "^FAIL flat $$session: no parasitics $(FLAT_BAD_OUT)/missing_engine_3.spef" $(FLAT_BAD_OUT).log \
 	    || { echo "flat $$session did not fail on the missing SPEF"; exit 1; }; \
 	done; \
-	echo "flat timing failed without the SPEF of engine 3, as intended"
+	echo "flat timing failed without the SPEF of engine 3, as intended"; \
+	if ENGINE_NETLIST=$(ENGINE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) ENGINE_SPEF=$(ENGINE_SPEF) \
+	  CLUSTER_SPEF=$(CLUSTER_SPEF) FLAT_STAGE=final FLAT_HANDOFF=$(FLAT_BAD_OUT)/no_handoff \
+	  checks/flat_timing.sh $(FLAT_BAD_OUT)_sdc > $(FLAT_BAD_OUT)_sdc.log 2>&1; then \
+	  echo "flat timing passed without the top's stand-alone SDC"; exit 1; fi; \
+	grep -E "^FAIL" $(FLAT_BAD_OUT)_sdc.log; \
+	for session in "func SS" "func FF" "shift SS" "shift FF"; do \
+	  grep -q "^FAIL flat $$session: no stand-alone SDC $(FLAT_BAD_OUT)/no_handoff/mlse_cluster.$${session% *}.sdc" \
+	    $(FLAT_BAD_OUT)_sdc.log || { echo "flat $$session did not fail without the stand-alone SDC"; exit 1; }; \
+	done; \
+	echo "flat timing failed without the top's stand-alone SDC, as intended"
