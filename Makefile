@@ -320,7 +320,9 @@ check-bump-sources: $(CLUSTER)/2_floorplan.odb
 # sign-off command on each level, then the project's own scripts. The engine's
 # sign-off and own checks run beside the top's build, at 6 and 8 threads, and
 # the checks over both levels' sign-off runs come last. Every step runs, and
-# the target fails if any of them did. It takes hours.
+# the target fails if any of them did. A step's result line begins with
+# "step", since the steps print PASS and FAIL lines of their own. It takes
+# hours.
 SIGNOFF_JOBS ?= 8
 ENGINE_SIGNOFF_JOBS ?= 6
 ENGINE_STEPS := \
@@ -339,7 +341,7 @@ define signoff_steps
 for step in $(1); do \
   echo "== $$step"; start=$$(date +%s); \
   if bash -c "$$step"; then result=PASS; else result=FAIL; fi; \
-  echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
+  echo "step $$result $$step ($$(( $$(date +%s) - start )) s)"; \
 done
 endef
 
@@ -354,11 +356,11 @@ signoff:
 	$(MAKE) handoff; built=$$?; \
 	if [ $$built -eq 0 ]; then \
 	  ( $(call signoff_steps,$(CLUSTER_STEPS)) ) > build/signoff/cluster_steps.log 2>&1; \
-	else echo "FAIL make handoff" > build/signoff/cluster_steps.log; fi; \
+	else echo "step FAIL make handoff" > build/signoff/cluster_steps.log; fi; \
 	wait $$engine_steps; \
 	if [ $$built -eq 0 ]; then ( $(call signoff_steps,$(BOTH_STEPS)) ) > build/signoff/both_steps.log 2>&1; fi; \
 	cat build/signoff/*_steps.log > build/signoff/make_signoff.log; \
-	grep -E "^(PASS|FAIL) " build/signoff/make_signoff.log; \
-	steps=$$(grep -cE "^(PASS|FAIL) " build/signoff/make_signoff.log); \
+	grep -E "^step (PASS|FAIL) " build/signoff/make_signoff.log; \
+	steps=$$(grep -cE "^step (PASS|FAIL) " build/signoff/make_signoff.log); \
 	if [ $$steps -ne 17 ]; then echo "FAIL make signoff: $$steps of 17 steps reported"; exit 1; fi; \
-	! grep -q "^FAIL " build/signoff/make_signoff.log
+	! grep -q "^step FAIL " build/signoff/make_signoff.log
