@@ -558,7 +558,7 @@ the swing begins where an engine selects the sample of each step. The activity
 is counted over the whole run, 7,256.5 ns or 6,531 cycles, with power-up, fill
 and drain.
 
-.. list-table:: SRAM enables in the engine's activity, share of the run, from ``make virus-load`` on the sign-off run of run record 18
+.. list-table:: SRAM enables in the engine's activity, share of the run, from ``make virus-load`` on the sign-off runs of run record 19
    :header-rows: 1
 
    * - macros
@@ -583,10 +583,10 @@ Sign-off nonetheless counts every SRAM as accessed on every cycle. The
 engine's limits add 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each
 smaller macro, 11.0 mW an engine, to the power that the platform's Liberty
 gives the SRAM clock pins on every edge. Sign-off annotated the activity of
-100% of the pins of each level, 217,299 in the engine and 86,103 at the top,
+100% of the pins of each level, 217,299 in the engine and 86,093 at the top,
 against its minimum of 95%.
 
-.. list-table:: Power at the virus load, TT, from ``make virus-load`` on the sign-off run of run record 18
+.. list-table:: Power at the virus load, TT, from ``make virus-load`` on the sign-off runs of run record 19
    :header-rows: 1
 
    * - level
@@ -596,8 +596,8 @@ against its minimum of 95%.
      - 55.61 mW
      - cells 21.86 mW, SRAM clock pins 22.75 mW, SRAM accesses 11.00 mW
    * - ``mlse_cluster``
-     - 339.05 mW
-     - six engines 333.67 mW, the top's own cells 5.38 mW
+     - 339.07 mW
+     - six engines 333.67 mW, the top's own cells 5.40 mW
 
 ``make virus-load`` reads these figures again from the sign-off runs of
 whatever build is present: the run, its power and the annotated pins from
@@ -609,14 +609,14 @@ Sign-off drop
 ~~~~~~~~~~~~~
 
 The maps show each level's static drop on VDD and rise on VSS at the virus
-load, from the sign-off runs of run record 18 at TT (0.7 V). A cell takes the
+load, from the sign-off runs of run record 19 at TT (0.7 V). A cell takes the
 largest figure of its supply pins. A macro, or an engine at the top, takes the
 figure of its supply-pin node over its whole outline, because the analysis
 feeds a hardened block there. The square marks the worst point. ``make
 ir-maps`` draws the maps with a summary for each level, and ``make
 doc-figures`` copies them here.
 
-.. list-table:: Worst static drop at the virus load, from ``make ir-maps`` on the sign-off runs of run record 18
+.. list-table:: Worst static drop at the virus load, from ``make ir-maps`` on the sign-off runs of run record 19
    :header-rows: 1
 
    * - level
@@ -643,13 +643,14 @@ doc-figures`` copies them here.
      - 6.32 mV (0.903%)
      - (74.03, 314.73)
      - supply pins of ``g_engine[0]``
-     - 3.19 mV at (407.38, 202.23), in the east margin beside the collector
+     - 3.46 mV at (10.23, 238.41), in the west margin beside the dealer, at
+       the clock repair buffer ``wire4266`` (``BUFx12f``)
    * - top
      - VSS
      - 7.25 mV (1.035%)
      - (208.82, 316.73)
      - supply pins of ``g_engine[1]``
-     - 4.19 mV at (209.20, 204.66), the clock buffer ``clkbuf_0_clk_regs`` in
+     - 4.21 mV at (209.20, 204.66), the clock buffer ``clkbuf_0_clk_regs`` in
        the middle of the spine, beside cells of the collector
 
 .. figure:: figures/mlse_engine_ir_vdd.png
@@ -662,11 +663,11 @@ doc-figures`` copies them here.
 
 .. figure:: figures/mlse_cluster_ir_vdd.png
 
-   Top, VDD drop at the virus load, from the sign-off run of run record 18.
+   Top, VDD drop at the virus load, from the sign-off run of run record 19.
 
 .. figure:: figures/mlse_cluster_ir_vss.png
 
-   Top, VSS rise at the virus load, from the sign-off run of run record 18.
+   Top, VSS rise at the virus load, from the sign-off run of run record 19.
 
 ``make check-clock-ir`` adds the top's drop at each engine's supply pins to the
 engine's drop at each of its clock buffers and lists the worst clock buffers of
@@ -677,7 +678,7 @@ largest sum. The engine's share there, 0.47% and 0.49%, is above its design
 target of 0.4%, and the top's, 0.90% and 1.04%, below its 1.2%, so the sum
 meets 1.6% with 0.07% to spare on VSS.
 
-.. list-table:: Worst clock buffers over both levels at the virus load, from ``make check-clock-ir`` on the sign-off runs of run record 18
+.. list-table:: Worst clock buffers over both levels at the virus load, from ``make check-clock-ir`` on the sign-off runs of run record 19
    :header-rows: 1
 
    * - rail
@@ -702,12 +703,12 @@ meets 1.6% with 0.07% to spare on VSS.
      - 6.31 mV
      - 9.61 mV (1.37%)
    * - VDD
-     - ``clkbuf_4_12_0_clk_regs``, the top's worst
-     - ``BUFx6f_ASAP7_75t_L``
-     - (407.32, 202.09)
+     - ``wire4266``, the top's worst
+     - ``BUFx12f_ASAP7_75t_L``
+     - (10.10, 238.27)
      -
-     - 3.19 mV
-     - 3.19 mV (0.46%)
+     - 3.46 mV
+     - 3.46 mV (0.49%)
    * - VSS
      - ``g_engine[1].u_engine/clkbuf_macro_4``
      - ``BUFx4_ASAP7_75t_L``
@@ -727,8 +728,8 @@ meets 1.6% with 0.07% to spare on VSS.
      - ``BUFx6f_ASAP7_75t_L``
      - (209.09, 204.80)
      -
-     - 4.19 mV
-     - 4.19 mV (0.60%)
+     - 4.21 mV
+     - 4.21 mV (0.60%)
 
 Clocks
 ------
@@ -784,6 +785,23 @@ keep their size, since the engines' early clock needs them strong, and they
 stand a wire length apart; the stage stops if two of them of x8 or more stand
 closer than 20 um. Every other repair buffer of x8 or more takes ``BUFx6f``,
 the tree's largest buffer.
+
+Sign-off holds the registers on port paths within 5% of the period, 55.6 ps,
+of the mean clock arrival of the top's registers at every corner. The feed and
+deskew registers in the west margin hang on leaves about 200 um from the root,
+below two repair buffers of the long net towards the margin. In run record 18
+they saw the clock 57.7 ps after the mean at SS, and the collector's output
+registers at the east end 34.7 ps before it at FF. The stage therefore finds
+the port registers by query, from the timing paths of every port but the
+clock and the resets. Where one stands more than 30 ps after the mean at SS on
+the placement's estimates, its leaf takes ``BUFx6f``. The repair buffers above
+that leaf take ``BUFx12f``, each only if no other clock driver of x8 or more
+stands within 20 um of it. The 30 ps leaves room for the 5 ps that routing
+added to the placement's figure in run record 18. On run record 18's
+placement the stage resized 10 leaves and two repair buffers. The port
+registers then lay 38.2 ps before to 33.4 ps after the mean at SS, against
+38.2 ps before to 57.6 ps after without the resizing. The stage's balance
+report gives the spread before and after.
 
 The engines' registers then see the clock about 56 ps before the top's free
 registers at FF in the middle column and 8 to 9 ps before them in the outer
@@ -863,7 +881,7 @@ within each level and over both levels together. It fails on a copy of the
 engine's list in which two ``BUFx6f`` are grown to ``BUFx12f`` and moved 1.5 um
 apart beside the east column (``make clock-drivers-bad``).
 
-.. list-table:: Clock drivers of x6 or more, from ``make clock-drivers`` on the build of run record 18
+.. list-table:: Clock drivers of x6 or more, from ``make clock-drivers`` on the build of run record 19
    :header-rows: 1
 
    * - level
@@ -877,22 +895,23 @@ apart beside the east column (``make clock-drivers-bad``).
      - 10.82 um
      - none
    * - top
-     - 378 ``BUFx6f``, 1 ``BUFx12f``
-     - 257
+     - 386 ``BUFx6f``, 3 ``BUFx12f``
+     - 266
      - 2.83 um
-     - 1, on the port's chain
+     - 3: one on the port's chain, two repair buffers above the west
+       margin's port-register leaves, 57.74 um apart
 
 In the engine the drivers keep at least 10.82 um from the SRAMs, and their
 drop in the engine is at most 1.19 mV. At the top most of the drivers stand in
 the west and east margins, with the units placed there, and those above an
 engine's port edge are about 3 um from the window buffers at the ends of its
-columns. The densest group is 58 ``BUFx6f`` within 10 um of survivor memory 2
+columns. In run record 18 the densest group was 58 ``BUFx6f`` within 10 um of survivor memory 2
 of ``g_engine[2]``, in the east margin on the leaves of the gated entry clocks
 of the collector's response FIFOs, with up to 32 within 5 um of one of them.
-The next is 39 within 10 um of the lane a window buffer of ``g_engine[3]``, in
+The next was 39 within 10 um of the lane a window buffer of ``g_engine[3]``, in
 the west margin on the leaves of the dealer's FIFO entries and the deskew
-history. The rule does not cover x6, and their drop at the top is at most
-3.19 mV (0.46%). Spreading them is open.
+history. The rule does not cover x6. In run record 19 the drivers' drop at
+the top is at most 3.46 mV (0.49%), at ``wire4266``. Spreading them is open.
 
 Repair after routing
 --------------------

@@ -12,7 +12,7 @@ edge and the decisions leave on the east edge, all level with the spine.
 AHB-Lite, ``fclk`` and ``frst_n`` are on the south edge.
 
 Figures marked as from the current build come from the final databases and
-the sign-off run of run record 18. ``make top-outline``, ``make ir-maps``,
+the sign-off runs of the release build, run record 19. ``make top-outline``, ``make ir-maps``,
 ``make virus-load`` and ``make clock-drivers`` print them again from whatever
 build is present, and ``make doc-figures`` refreshes the maps in this document.
 
@@ -209,22 +209,22 @@ net above M7 and no supply above M9.
      - 0
    * - M2
      - signals, rails
-     - 71,729
+     - 71,099
    * - M3
      - signals, VDD and VSS straps
-     - 96,854
+     - 96,825
    * - M4
      - signals, via pads of the grid
-     - 60,535
+     - 60,792
    * - M5
      - signals
-     - 27,291
+     - 27,353
    * - M6
      - signals outside the reserved bands, VDD and VSS straps
-     - 16,616
+     - 16,914
    * - M7
      - signals, via stacks from M6 to M8
-     - 1,285
+     - 1,217
    * - M8, M9
      - VDD and VSS mesh, bump pins on M9
      - 0
@@ -266,17 +266,17 @@ register within the port skew limit of the mean.
      - port skew limit in ``func`` (ns)
    * - ``clk``
      - SS
-     - 0.536
-     - 0.058
+     - 0.539
+     - 0.038
      - 0.056
    * - ``clk``
      - TT
-     - 0.395
-     - 0.042
+     - 0.397
+     - 0.036
      - 0.056
    * - ``clk``
      - FF
-     - 0.315
+     - 0.318
      - 0.035
      - 0.056
    * - ``fclk``
@@ -287,7 +287,7 @@ register within the port skew limit of the mean.
    * - ``fclk``
      - TT
      - 0.076
-     - 0.006
+     - 0.005
      - 0.125
    * - ``fclk``
      - FF
@@ -295,9 +295,9 @@ register within the port skew limit of the mean.
      - 0.005
      - 0.125
 
-The delays are the same in ``shift``, where the port skew limit is 0.5 ns. At
-SS the port skew of ``clk`` exceeds its limit on two deskew FIFO registers in
-the west margin (section Open items).
+The delays are the same in ``shift``, where the port skew limit is 0.5 ns.
+The largest port skew of ``clk`` is at the collector's output registers at the
+east end, which see the clock before the mean.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1917,22 +1917,16 @@ engine's own maps are in the physical plan, section Power.
 Open items
 ----------
 
-The cluster is not signed off. Its sign-off run in run record 18 fails on the
-port-register skew alone, and the items below stay open.
+Both levels are signed off: the release build of run record 19 gives
+``SIGNOFF PASS`` for ``mlse_engine`` and ``mlse_cluster`` at commit
+``56e70c4``, with nothing pending. The items below are limits of that build
+that the integrator should know.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
-   * - port-register skew of the top
-     - 57.7 ps at SS against 55.6 ps, on 2 of 143 port registers, both deskew
-       FIFO flops in the west margin that see ``clk`` after the mean
-   * - flat timing
-     - hold across the engine boundary is met in flat timing of both levels by
-       18.8 ps at FF, but the flat session fails at the ports (hold -16.1 ps at
-       FF in ``func`` and -226.0 ps at SS in ``shift``), because it sets its
-       port reference and the ``scan_en`` budget differently from sign-off
    * - SRAM models
      - typical-only views, so SRAM timing and power are estimates
    * - virus load at the top
@@ -1945,5 +1939,8 @@ port-register skew alone, and the items below stay open.
        stand within 10 um of one engine's survivor memory (physical plan,
        section Clocks)
    * - ``scan_en``
-     - its delay across the die is not timed, so the 10 ns before a clock
-       edge in the scan protocol is not verified by a timing run
+     - sign-off holds it constant in each mode. Flat timing in ``shift`` times
+       it to the clock gates' test enables, with the budgets of
+       ``scan_in[0]``, but holds the scan flops' SE pins at 1, so its delay to
+       them, and the 10 ns before a clock edge in the scan protocol, are not
+       verified by a timing run

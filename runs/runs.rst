@@ -206,3 +206,12 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 0 after both global routings
      - 0 router violations, no shorts
      - 27,993 instances, 628,216 with fill; die 417.74 x 419.58 um
+   * - 19_release_build (both)
+     - both
+     - ``make signoff`` from an empty build folder at commit 56e70c4: port registers bounded in the clock balance step, flat timing's port reference from the top's own timing; both levels ``SIGNOFF PASS``, every own check passes, 3 h 49 min
+     - +69.4
+     - 0
+     - +4.6 (flat +4.0, boundary +17.7)
+     - 0 after both global routings
+     - 0 router violations, no shorts
+     - 27,988 instances, 628,200 with fill; die 417.74 x 419.58 um

@@ -8,67 +8,62 @@ level `mlse_cluster` holds the feed registers, per-lane deskew, the window
 dealer, the collector and an AHB-Lite register slave, and places six copies of
 the hardened 16-state Viterbi engine `mlse_engine`, each with seven SRAMs.
 
-![top, routed: six engines, the feed side in the west margin, the collector in the east margin](runs/cluster_final.png)
+![top, routed (run record 19): six engines, the feed side in the west margin, the collector in the east margin](runs/cluster_final.png)
 
 ## Targets and results
 
-The design is **not signed off**. The layout of both levels comes from the
-flow of commit `5886b51` (run record 18): the engine of run record 11, which
-the current flow rebuilds unchanged, and the redesigned top. At commit
-`68dd5b1` the engine's sign-off run gives `SIGNOFF PASS`. The top's sign-off
-run at `c55e9fe` passed every group but clocks, where the skew at two port
-registers misses its bar; that item now stands in `signoff/pending`, and the
-top's verdict at `68dd5b1` is `SIGNOFF OPEN`: 28 groups pass and clocks is open. Bench figures are from the sign-off
-runs.
+Both levels are **signed off**. `make signoff` ran at commit `56e70c4` from an
+empty build folder in 3 h 49 min (run record 19). The engine's sign-off gives
+`SIGNOFF PASS` with 28 groups passing, and the top's gives `SIGNOFF PASS` with
+29. `signoff/pending` is empty. Every own check passed on that build. The
+target itself exited 2, because it counted its steps' own PASS lines as
+steps. Commit `a0bdf20` corrects the count. Figures below are from run record
+19, at commit `56e70c4`.
 
 | target | requirement | measured |
 |---|---|---|
 | core clock, engine | 900 MHz at SS, 5% OCV, 33 ps setup uncertainty | setup +12.0 ps, extracted |
 | hold, engine | FF, 8 ps uncertainty | +3.9 ps |
-| core clock, top | as above | setup +65.2 ps at SS, extracted |
-| hold, top | as above | +4.7 ps at FF after 7 delay cells in the ECO stage; flat timing across the engine boundary +18.8 ps at FF |
-| clock slew | 60 ps at TT | engine 56.0 ps; top 52.6 ps, none over 60 ps |
-| skew at port registers | sign-off's bar, 55.6 ps at SS | top 57.7 ps on 2 of 143 port registers (open) |
+| core clock, top | as above | setup +69.4 ps at SS, extracted |
+| hold, top | as above | +4.6 ps at FF after 8 hold buffers in the ECO stage; flat timing across the engine boundary +17.7 ps at FF |
+| clock slew | 60 ps at TT | engine 56.0 ps; top 52.1 ps, none over 60 ps |
+| skew at port registers | sign-off's bar, 55.6 ps at SS | top 37.7 ps at SS, 0 of 143 port registers over |
 | throughput | at least 4,490 pairs per 1,000 cycles with six engines | 4,500 |
 | latency | at most 1,200 cycles at or below the rated load | 1,015 cycles worst (run `slow`), 790 at the rated load |
 | engine size | about 30,000 instances, ceiling 60,000 | 55,640 cells synthesized, 63,202 placed cells |
-| top size | about 13,000 instances, ceiling 26,000 | 27,993 instances before fill, 3,283 of them taps |
+| top size | about 13,000 instances, ceiling 26,000 | 27,988 instances before fill |
 | die area | engine at most 25,000 um², top at most 183,000 um² | 24,788 um² and 175,277 um² |
 | SLVT share | at most 32% of instances | engine 1.0%, top 0.1% |
 | top channels | at most 12 um | spine 11.88 um, channels 10.04 um, end margins 11.66 and 11.77 um |
 | static IR | 0.6% engine, 1.8% top at virus power | engine 0.571% (VDD) and 0.590% (VSS), estimate (SRAM power as specified); top 0.903% and 1.035%; clock buffers over both levels 1.37% and 1.53% against 1.6% |
 | scan | chains of one clock, at most 1,500 flops | engine 4 chains of at most 1,358; top 4 clk chains of at most 1,208 and one fclk chain of 176 |
-| coverage | 90% lines and branches | whole cluster 99.83% of lines and 99.59% of branches (sign-off coverage check at commit `2d5aef4`) |
+| coverage | 90% lines and branches | whole cluster 99.83% of lines and 99.59% of branches |
+| mutants | sign-off's draw | 27 of 30 and 16 of 20 control mutants caught |
 
 ## Status
 
-RTL freeze: commit `2d5aef4`. The top's RTL changed after the earlier freeze
-at `3b2374c`: the collector's window order is a queue of 36 entries read only
-at its head, the two engines of a column share one result register, and the
-order entries are registered midway along the spine and at the collector. The
-change was reviewed as the plan was (table T in `doc/design_review.rst`). The
-engine's RTL is unchanged.
+RTL freeze: commit `2d5aef4` for the top, `3b2374c` for the engine. Release
+1.0 is described in `doc/release_notes.rst`.
 
 Closed:
-- engine `SIGNOFF PASS` at commit `f2e3246`, the layout of run record 11
-- top routed with no overflow, no router violation and no short; setup,
-  hold, clock slew, data slew, routing, LVS, DRC and IR pass in its sign-off
-  run (run record 18)
-- hand-off views of both levels read back as an integrator would, stand-alone
-  SDC within 1 ps of the flow's timing (`make handoff`)
-- own checks: layout targets, bump sources, floorplan and scan targets,
-  order limit, reset checks, scan shift through every chain, clock-buffer IR over both levels, IR maps
+- both levels `SIGNOFF PASS` at `56e70c4`, built by `make signoff` from an
+  empty build folder in 3 h 49 min (run record 19)
+- own checks on that build: flat timing of both levels, layout targets, bump
+  sources, floorplan and scan targets, top outline, scan shift through all
+  33 chains, reset checks on RTL and gates, order limit, clock-buffer IR over
+  both levels, IR maps, clock drivers, virus load
+- hand-off views of both levels, read back as an integrator would, with the
+  stand-alone SDC within 1 ps of the flow's timing (`make handoff`)
 
 Open:
-- skew at the top's port registers, 57.7 ps against 55.6 ps on 2 of 143,
-  both in the deskew FIFOs in the west margin, whose leaves see the clock late
-- flat timing: the boundary passes, but hold at the ports fails in the flat
-  session (-16.1 ps at FF on the feed inputs, where the flat reference is the
-  mean of every register, mostly the engines'; -226 ps in shift mode from
-  `scan_en` to the clock gates, which that session times with a zero budget)
-- `make signoff` from an empty build folder at the current flow has not run;
-  from the stage times of run record 18 it should take about 4 h 35 min
-- the shorts stage found nothing to do and is to be removed with that build
+- the `make signoff` target's own exit status at `56e70c4` (2, from its step
+  count); the corrected count is in `a0bdf20`
+- the shorts stage has done nothing in the last two builds and is still in
+  the flow
+- clock drivers of x6 stand in groups of up to 58 within 10 um of an SRAM
+  (physical plan, section Clocks); the engine's share of the clock-buffer
+  drop is 0.47% and 0.49% against its own target of 0.4%
+- limits listed in `doc/integration.rst`, section Open items
 
 ## Use
 
@@ -84,7 +79,7 @@ bad-input twins, places the engine, runs the early sign-off on the placed
 engine and on the top's netlist, and checks the floorplan and scan targets,
 including a run on a deliberately turned macro that must fail. The goals of
 the sign-off configuration need the layout's die area, so CI leaves that group
-to the sign-off runs. In a fresh clone of commit `0024312`, with an empty HOME,
+to the sign-off runs. In a fresh clone of commit `56e70c4`, with an empty HOME,
 its 14 tests passed in 22 minutes.
 
 | make target | what it builds |
