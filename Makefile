@@ -319,14 +319,16 @@ check-bump-sources: $(CLUSTER)/2_floorplan.odb
 # the whole sign-off: both levels from a clean checkout to GDS and views, the
 # sign-off command on each level, then the project's own scripts. The engine's
 # sign-off and own checks run beside the top's build, at 6 and 8 threads, and
-# the checks over both levels' sign-off runs come last. Every step runs, and
+# the checks over both levels' sign-off runs come last. The top's sign-off
+# waits for the engine's, whose run empties its folder first: begun while the
+# engine's ran, the top's levels group found no engine run. Every step runs, and
 # the target fails if any of them did. A step's result line begins with
 # "step", since the steps print PASS and FAIL lines of their own. It takes
 # hours.
 SIGNOFF_JOBS ?= 8
 ENGINE_SIGNOFF_JOBS ?= 6
+ENGINE_SIGNOFF := "signoff run signoff/mlse_engine.toml -j $(ENGINE_SIGNOFF_JOBS) --record"
 ENGINE_STEPS := \
-  "signoff run signoff/mlse_engine.toml -j $(ENGINE_SIGNOFF_JOBS) --record" \
   "$(MAKE) -o $(ENGINE)/3_place.odb check-floorplan" \
   "$(MAKE) check-targets-engine" "$(MAKE) scan-shift-engine"
 CLUSTER_STEPS := \
@@ -348,12 +350,14 @@ endef
 .PHONY: signoff
 signoff:
 	@mkdir -p build/signoff
-	@rm -f build/signoff/*_steps.log
+	@rm -f build/signoff/*_steps.log build/signoff/engine_signoff.done
 	$(MAKE) engine-final engine-views
 	@set +e; \
-	( $(call signoff_steps,$(ENGINE_STEPS)) ) > build/signoff/engine_steps.log 2>&1 & \
+	( $(call signoff_steps,$(ENGINE_SIGNOFF)); touch build/signoff/engine_signoff.done; \
+	  $(call signoff_steps,$(ENGINE_STEPS)) ) > build/signoff/engine_steps.log 2>&1 & \
 	engine_steps=$$!; \
 	$(MAKE) handoff; built=$$?; \
+	while [ ! -e build/signoff/engine_signoff.done ] && kill -0 $$engine_steps 2> /dev/null; do sleep 10; done; \
 	if [ $$built -eq 0 ]; then \
 	  ( $(call signoff_steps,$(CLUSTER_STEPS)) ) > build/signoff/cluster_steps.log 2>&1; \
 	else echo "step FAIL make handoff" > build/signoff/cluster_steps.log; fi; \

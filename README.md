@@ -31,7 +31,7 @@ steps. Commit `a0bdf20` corrects the count. Figures below are from run record
 | throughput | at least 4,490 pairs per 1,000 cycles with six engines | 4,500 |
 | latency | at most 1,200 cycles at or below the rated load | 1,015 cycles worst (run `slow`), 790 at the rated load |
 | engine size | about 30,000 instances, ceiling 60,000 | 55,640 cells synthesized, 63,202 placed cells |
-| top size | about 13,000 instances, ceiling 26,000 | 27,988 instances before fill |
+| top size | about 13,000 instances, ceiling 26,000 | 19,086 cells synthesized (sign-off's size check); 27,988 instances before fill, with taps and buffers |
 | die area | engine at most 25,000 um², top at most 183,000 um² | 24,788 um² and 175,277 um² |
 | SLVT share | at most 32% of instances | engine 1.0%, top 0.1% |
 | top channels | at most 12 um | spine 11.88 um, channels 10.04 um, end margins 11.66 and 11.77 um |
@@ -57,7 +57,10 @@ Closed:
 
 Open:
 - the `make signoff` target's own exit status at `56e70c4` (2, from its step
-  count); the corrected count is in `a0bdf20`
+  count); the corrected count is in `a0bdf20`. Run again on the same build,
+  the target started the top's sign-off while the engine's was still running,
+  and the top's levels group failed for want of an engine run; the top's
+  sign-off now waits for the engine's
 - the shorts stage has done nothing in the last two builds and is still in
   the flow
 - clock drivers of x6 stand in groups of up to 58 within 10 um of an SRAM
