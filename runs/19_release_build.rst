@@ -159,3 +159,44 @@ this run, counted the corrected way, are 17 of 17 with no failure.
 The hand-off folder's manifest of this run names the commit as
 ``56e70c4...-dirty``. While the hand-off ran, the checkout held an
 uncommitted edit to the physical plan, which no stage or check reads.
+
+The target run again on this build
+----------------------------------
+
+With the corrected step count (commit ``a0bdf20``), ``make signoff`` ran
+again at commit ``f104238`` on this run's build folder. Every stage found its
+inputs unchanged and rebuilt nothing, and the hand-off folder came out with
+files byte-for-byte equal to this run's. The hand-off took about 3 minutes
+here, not about 75, so the top's sign-off began 3 minutes after the engine's
+had started. An engine run empties its folder first, so the top's levels
+group found no engine run:
+
+.. code-block:: text
+
+   step PASS signoff run signoff/mlse_engine.toml -j 6 --record     1,019 s
+   SIGNOFF PASS mlse_engine: 28 passed
+   step FAIL signoff run signoff/mlse_cluster.toml -j 8 --record    2,557 s
+   SIGNOFF FAIL mlse_cluster (not signed off): 28 passed; failed: levels
+        fail mlse_engine: no run of its own has judged this GDS
+   step PASS make check-floorplan, check-targets-engine, scan-shift-engine
+   step PASS make check-bump-sources, check-targets-cluster, top-outline
+
+The run was stopped after those steps. The top's sign-off of that run wrote
+a power of 5.40 mW, the top's own cells alone, into ``runs/signoff.csv``; that change
+was not kept. Commit ``c5edcf3`` makes the top's sign-off wait until the
+engine's has ended.
+
+At commit ``c5edcf3`` the target ran once more on this build folder, with
+nothing rebuilt. The hand-off folder's manifest, made at that clean commit,
+is ``runs/19_handoff_manifest.txt``. Its file lines equal those of this run's
+manifest, whose commit line read ``56e70c4...-dirty``.
+
+.. code-block:: text
+
+   step PASS signoff run signoff/mlse_engine.toml -j 6 --record     1,170 s
+   SIGNOFF PASS mlse_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   step PASS signoff run signoff/mlse_cluster.toml -j 8 --record    2,691 s
+   SIGNOFF PASS mlse_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks of that run were still running when this part of
+the record was written.
