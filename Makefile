@@ -327,7 +327,7 @@ check-bump-sources: $(CLUSTER)/2_floorplan.odb
 # hours.
 SIGNOFF_JOBS ?= 8
 ENGINE_SIGNOFF_JOBS ?= 6
-ENGINE_SIGNOFF := "signoff run signoff/mlse_engine.toml -j $(ENGINE_SIGNOFF_JOBS) --record"
+ENGINE_SIGNOFF_STEP := "signoff run signoff/mlse_engine.toml -j $(ENGINE_SIGNOFF_JOBS) --record"
 ENGINE_STEPS := \
   "$(MAKE) -o $(ENGINE)/3_place.odb check-floorplan" \
   "$(MAKE) check-targets-engine" "$(MAKE) scan-shift-engine"
@@ -353,7 +353,7 @@ signoff:
 	@rm -f build/signoff/*_steps.log build/signoff/engine_signoff.done
 	$(MAKE) engine-final engine-views
 	@set +e; \
-	( $(call signoff_steps,$(ENGINE_SIGNOFF)); touch build/signoff/engine_signoff.done; \
+	( $(call signoff_steps,$(ENGINE_SIGNOFF_STEP)); touch build/signoff/engine_signoff.done; \
 	  $(call signoff_steps,$(ENGINE_STEPS)) ) > build/signoff/engine_steps.log 2>&1 & \
 	engine_steps=$$!; \
 	$(MAKE) handoff; built=$$?; \
