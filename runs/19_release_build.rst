@@ -197,6 +197,17 @@ manifest, whose commit line read ``56e70c4...-dirty``.
    SIGNOFF PASS mlse_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    step PASS signoff run signoff/mlse_cluster.toml -j 8 --record    2,691 s
    SIGNOFF PASS mlse_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   step PASS make check-floorplan, check-targets-engine, scan-shift-engine
+   step PASS make check-bump-sources, check-targets-cluster, top-outline,
+             scan-shift-cluster, flat-timing, reset-x, reset-x-gates, order-limit
+   step FAIL make check-clock-ir, ir-maps, clock-drivers, virus-load
+        FAIL virus_load: not read, no readable signoff run signoff/mlse_engine.toml -j 6 --record/report.json
+   make signoff exit 2
 
-The project's own checks of that run were still running when this part of
-the record was written.
+The four checks over both levels failed because ``c5edcf3`` named the
+engine's sign-off step ``ENGINE_SIGNOFF``, the variable through which those
+checks find the engine's sign-off run. Commit ``fc11755`` renames the step.
+Run by hand at ``fc11755`` on the same sign-off runs, ``make check-clock-ir
+ir-maps clock-drivers virus-load`` passes: VDD 1.37% and VSS 1.53% at the
+clock buffers, 3 drivers of x8 or more at least 57.74 um apart. The target
+at ``fc11755`` has not run.

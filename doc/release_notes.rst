@@ -1,0 +1,177 @@
+Ballarat-MLSE 1.0 release notes
+================================
+
+``mlse_cluster`` is a joint two-lane soft-input sequence detector cluster for
+an 800G PAM4 retimer DSP, in ASAP7 at 900 MHz. It takes 6-bit soft samples of
+two crosstalk-coupled lanes, eight symbol pairs per valid cycle, and returns
+one hard decision pair for every pair that entered, in order. The top places
+six hardened 16-state Viterbi engines ``mlse_engine``, each with seven SRAMs,
+about a spine that carries windows out and decisions back. Its own logic is
+the feed registers, per-lane deskew, the window dealer, the collector and an
+AHB-Lite register slave.
+
+Release 1.0 is not tagged yet. Its layout was built by ``make signoff`` from
+an empty build folder at commit ``56e70c4`` in 3 h 49 min, and both levels
+give ``SIGNOFF PASS`` there (run record 19). The target itself has not exited
+0: it miscounted its steps at ``56e70c4``. At ``c5edcf3``, on the same build,
+both levels passed again, but the four checks over both levels failed to find
+the engine's run, which ``fc11755`` corrects. The tag ``v1.0`` goes on the
+commit whose ``make signoff`` from an empty build folder exits 0. The
+hand-off manifest, ``runs/19_handoff_manifest.txt``, was made at
+``c5edcf3``, and its files are byte for byte those of the build at
+``56e70c4``.
+
+Delivered
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - RTL of both levels, engine frozen since ``3b2374c``, top since ``2d5aef4``
+     - ``rtl/``
+   * - specification, interface, physical plan, integration notes, verification
+       plan and design review
+     - ``doc/``
+   * - self-checking bench with its reference model and test cases
+     - ``tb/``, ``model/``, ``tests/``
+   * - constraints of both levels, modes ``func`` and ``shift``
+     - ``constraints/``
+   * - flow, one script per stage, driven by make
+     - ``flow/``, ``Makefile``
+   * - own checks, each with a twin that must fail on a broken input
+     - ``checks/``, ``tb/probe.mk``
+   * - sign-off configurations and the locked limits
+     - ``signoff/``
+   * - hand-off folder, made by ``make handoff``: GDS, LEF, Liberty at SS, TT
+       and FF, netlist, SPEF at each extraction corner, stand-alone SDC of
+       ``func`` and ``shift`` for both levels, the engine pin table, and a
+       manifest with the building commit
+     - ``build/handoff``; the manifest of the release build is
+       ``runs/19_handoff_manifest.txt``
+   * - run records, layout pictures, IR maps
+     - ``runs/``, ``doc/figures/``
+
+Sign-off
+--------
+
+.. list-table:: Release build, commit ``56e70c4`` (run record 19)
+   :header-rows: 1
+
+   * - level
+     - verdict
+   * - ``mlse_engine``
+     - ``SIGNOFF PASS``: 28 groups passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults, record
+   * - ``mlse_cluster``
+     - ``SIGNOFF PASS``: 29 groups passed; not applicable: frozen, antenna,
+       rebuilt, faults, record
+
+``signoff/pending`` is empty. The project's own checks all pass on the same
+build: flat timing of both levels, layout, floorplan and scan targets, bump
+sources, the top's outline, scan shift through all 33 chains, the reset
+checks on RTL and gates, the order-limit probe, the clock-buffer drop over
+both levels, the IR maps, the clock drivers and the virus load. CI passes 14
+of 14 tests in a fresh clone of ``56e70c4`` with an empty HOME, in 22
+minutes. At ``c5edcf3`` it passes 14 of 14 in 25 minutes, run beside the sign-off runs.
+
+Targets and results
+-------------------
+
+.. list-table:: From run record 19
+   :header-rows: 1
+
+   * - target
+     - requirement
+     - measured
+   * - core clock
+     - 900 MHz at SS, 5% OCV, 33 ps setup uncertainty
+     - engine setup +12.0 ps, top +69.4 ps, extracted
+   * - hold
+     - FF, 8 ps uncertainty
+     - engine +3.9 ps, top +4.6 ps; flat timing +4.0 ps, across the engine
+       boundary +17.7 ps
+   * - clock slew
+     - 60 ps at TT
+     - engine 56.0 ps, top 52.1 ps
+   * - skew at the top's port registers
+     - sign-off's bar, 55.6 ps
+     - 37.7 ps at SS, 35.3 ps at FF
+   * - throughput
+     - at least 4,490 pairs per 1,000 cycles with six engines
+     - 4,500
+   * - latency
+     - at most 1,200 cycles at or below the rated load
+     - 1,015 cycles worst, 790 at the rated load
+   * - size
+     - engine about 30,000 instances, ceiling 60,000; top about 13,000,
+       ceiling 26,000
+     - engine 55,640 cells synthesized; top 19,086
+   * - die area
+     - engine at most 25,000 um², top at most 183,000 um²
+     - 24,788 um² and 175,277 um² (417.74 x 419.58 um)
+   * - channels
+     - at most 12 um
+     - spine 11.88 um, channels 10.04 um, end margins 11.66 and 11.77 um
+   * - SLVT share
+     - at most 32%
+     - engine 1.0%, top 0.1%
+   * - static IR at the virus load
+     - engine 0.6%, top 1.8%; clock buffers 1.6% over both levels
+     - engine 0.571% and 0.590%; top 0.903% and 1.035%; clock buffers 1.37%
+       and 1.53%
+   * - scan
+     - chains of one clock, at most 1,500 flops
+     - engine 4 chains of at most 1,358; top 4 of ``clk`` of at most 1,208
+       and one of ``fclk`` of 176
+   * - coverage and mutants
+     - sign-off's bars
+     - 99.83% of lines, 99.59% of branches; 27 of 30 mutants and 16 of 20
+       control mutants caught
+
+Known limits and listed misses
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - ``make signoff`` at ``56e70c4``
+     - every one of its 17 steps passed, but the target exited 2: it counted
+       the PASS lines that the steps print themselves (147) against 17.
+       Commit ``a0bdf20`` counts only the steps' own result lines. Run again
+       on the same build, the target began the top's sign-off while the
+       engine's still ran, and the top's levels group failed; commit
+       ``c5edcf3`` makes the top's run wait, and there the four checks over
+       both levels failed on a clash of variable names, removed in
+       ``fc11755``. The target has not yet exited 0.
+   * - SRAM models
+     - typical-only views; SRAM timing and power are estimates, the power
+       from the engine's limits
+   * - virus load at the top
+     - every beat of the workload carries the same word, so the top's own
+       5.4 mW is likely below its power on channel data
+   * - clock buffers beside the SRAMs
+     - the engine's share of the clock-buffer drop is 0.47% and 0.49%
+       against its own target of 0.4%, with the sum at 1.53% of 1.6%; x6
+       drivers stand in groups of up to 58 within 10 um of one SRAM
+   * - ``scan_en``
+     - sign-off holds it constant in each mode, and flat timing does not time
+       it to the scan flops' SE pins; the 10 ns before a clock edge in the
+       scan protocol is not verified by a timing run
+   * - cancelled windows
+     - a cancelled window keeps its number, so streams of 160 pairs with both
+       deskew delays at 32 run at half the formula's rate; the specification
+       states the lower rate (design review, finding T1)
+   * - surviving mutants
+     - 3 of 30 and 4 of 20, in the frozen engine and one 24-bit counter
+       (verification plan, section Known gaps)
+   * - shorts stage
+     - still in the flow; it has found nothing to do in the last two builds
+   * - limits that read differently from the requirements
+     - the 12 um limit on the spine and channels is tight for the spine's
+       wiring, which needed the redesign of run record 18; the clock-buffer drop is budgeted at the whole 1.6%; the scan pins'
+       budgets are the project's own choice; the port-register skew bar is
+       the sign-off command's own and not a requirement

@@ -12,13 +12,16 @@ the hardened 16-state Viterbi engine `mlse_engine`, each with seven SRAMs.
 
 ## Targets and results
 
-Both levels are **signed off**. `make signoff` ran at commit `56e70c4` from an
-empty build folder in 3 h 49 min (run record 19). The engine's sign-off gives
-`SIGNOFF PASS` with 28 groups passing, and the top's gives `SIGNOFF PASS` with
-29. `signoff/pending` is empty. Every own check passed on that build. The
-target itself exited 2, because it counted its steps' own PASS lines as
-steps. Commit `a0bdf20` corrects the count. Figures below are from run record
-19, at commit `56e70c4`.
+Both levels are **signed off**. `make signoff` built both levels at commit
+`56e70c4` from an empty build folder in 3 h 49 min (run record 19), giving
+`SIGNOFF PASS` for the engine with 28 groups and for the top with 29.
+`signoff/pending` was empty, and every own check passed. The target itself
+has not yet exited 0. At `56e70c4` it miscounted its steps. At `c5edcf3`, run
+on the same build, both levels gave `SIGNOFF PASS` again and 13 of its 17
+steps passed. The four checks over both levels failed to find the engine's
+run, through a variable-name clash that `fc11755` removes; run by hand at
+`fc11755`, they pass. Release 1.0 is not tagged yet (`doc/release_notes.rst`).
+Figures below are from run record 19.
 
 | target | requirement | measured |
 |---|---|---|
@@ -46,27 +49,29 @@ RTL freeze: commit `2d5aef4` for the top, `3b2374c` for the engine. Release
 1.0 is described in `doc/release_notes.rst`.
 
 Closed:
-- both levels `SIGNOFF PASS` at `56e70c4`, built by `make signoff` from an
-  empty build folder in 3 h 49 min (run record 19)
+- both levels `SIGNOFF PASS`, built by `make signoff` from an empty build
+  folder at `56e70c4` in 3 h 49 min, and again at `c5edcf3` on that build
+  (run record 19)
 - own checks on that build: flat timing of both levels, layout targets, bump
   sources, floorplan and scan targets, top outline, scan shift through all
   33 chains, reset checks on RTL and gates, order limit, clock-buffer IR over
   both levels, IR maps, clock drivers, virus load
 - hand-off views of both levels, read back as an integrator would, with the
-  stand-alone SDC within 1 ps of the flow's timing (`make handoff`)
+  stand-alone SDC within 1 ps of the flow's timing (`make handoff`); manifest
+  in `runs/19_handoff_manifest.txt`
+- CI: 14 of 14 tests in a fresh clone of `c5edcf3` with an empty HOME, in 25 minutes
 
 Open:
-- the `make signoff` target's own exit status at `56e70c4` (2, from its step
-  count); the corrected count is in `a0bdf20`. Run again on the same build,
-  the target started the top's sign-off while the engine's was still running,
-  and the top's levels group failed for want of an engine run; the top's
-  sign-off now waits for the engine's
+- `make signoff` exiting 0: not yet seen. The target at `fc11755` has not
+  run; a run from an empty build folder at that commit is the release build
+  of 1.0
 - the shorts stage has done nothing in the last two builds and is still in
   the flow
 - clock drivers of x6 stand in groups of up to 58 within 10 um of an SRAM
   (physical plan, section Clocks); the engine's share of the clock-buffer
   drop is 0.47% and 0.49% against its own target of 0.4%
-- limits listed in `doc/integration.rst`, section Open items
+- the limits in `doc/release_notes.rst`, section Known limits and listed
+  misses, and in `doc/integration.rst`, section Open items
 
 ## Use
 
@@ -82,8 +87,8 @@ bad-input twins, places the engine, runs the early sign-off on the placed
 engine and on the top's netlist, and checks the floorplan and scan targets,
 including a run on a deliberately turned macro that must fail. The goals of
 the sign-off configuration need the layout's die area, so CI leaves that group
-to the sign-off runs. In a fresh clone of commit `56e70c4`, with an empty HOME,
-its 14 tests passed in 22 minutes.
+to the sign-off runs. In a fresh clone of commit `c5edcf3`, with an empty HOME,
+its 14 tests passed in 25 minutes, beside the sign-off runs.
 
 | make target | what it builds |
 |---|---|
