@@ -219,15 +219,7 @@ $(1)/eco.hash: $(1)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.t
 $(1)/5_3_eco.odb: $(1)/eco.hash
 	$$(call run,$(1),5_3_eco,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD_$(2)) flow/eco.tcl)
 
-# the shorts that the ECO stage's routing left, with its router report
-$(1)/shorts.hash: $(1)/5_3_eco.odb flow/shorts.tcl flow/shorts_grt.tcl flow/shorts_route.tcl \
-  flow/$(2)_shorts.tcl flow/$(2)_route.tcl $(6) FORCE
-	$$(hash)
-
-$(1)/5_4_shorts.odb: $(1)/shorts.hash
-	$$(call run,$(1),5_4_shorts,DESIGN=$(2) BUILD=$(1) $(3) $$(OPENROAD_$(2)) flow/shorts.tcl)
-
-$(1)/final.hash: $(1)/5_4_shorts.odb flow/finish.tcl flow/$(2)_route.tcl $(6) FORCE
+$(1)/final.hash: $(1)/5_3_eco.odb flow/finish.tcl flow/$(2)_route.tcl $(6) FORCE
 	$$(hash)
 
 $(1)/6_final.odb: $(1)/final.hash
@@ -253,7 +245,7 @@ $(eval $(call backend,$(ENGINE),mlse_engine,,,$(CELL_LEFS) $(SRAM_LEFS)))
 .PHONY: engine-cts engine-grt engine-route engine-final
 engine-cts: $(ENGINE)/4_cts.odb
 engine-grt: $(ENGINE)/5_1_grt.odb
-engine-route: $(ENGINE)/5_4_shorts.odb
+engine-route: $(ENGINE)/5_3_eco.odb
 engine-final: $(ENGINE)/6_final.gds
 
 $(eval $(call backend,$(CLUSTER),mlse_cluster,$(CLUSTER_BLOCKS),$(ENGINE)/6_final.gds,$(CELL_LEFS) $(SRAM_LEFS) $(ENGINE_VIEWS).lef,$(ENGINE_VIEW_LIBS) flow/clock_balance.tcl flow/clock_slew.tcl flow/clock_procs.tcl,flow/clock_balance.tcl))
@@ -261,7 +253,7 @@ $(eval $(call backend,$(CLUSTER),mlse_cluster,$(CLUSTER_BLOCKS),$(ENGINE)/6_fina
 .PHONY: top-cts top-grt top-route top-final
 top-cts: $(CLUSTER)/4_cts.odb
 top-grt: $(CLUSTER)/5_1_grt.odb
-top-route: $(CLUSTER)/5_4_shorts.odb
+top-route: $(CLUSTER)/5_3_eco.odb
 top-final: $(CLUSTER)/6_final.gds
 
 # the top's own views, for the chip, from its final layout

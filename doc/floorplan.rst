@@ -971,15 +971,10 @@ and then hundreds of violations.
 The ECO stage's rerouting left the top with 4 shorts in run record 13: three
 on M6, where a dealer net crossing engine 4 stepped onto one of the engine's
 VSS straps between the top's via stacks onto it, and one on M4 against a via
-patch of the power grid in the spine. Routed again on the same guides, both
-nets made the same shorts. A stage of its own after the ECO stage
-(``flow/shorts.tcl``) therefore takes each signal net named in a short off
-the layout, has the global router guide it again with no capacity on the
-shorted layer within 2 um of the marker, and routes it on the new guides
-from the routed wires of every other net. A round is kept only if the
-router ends it with fewer violations than it began with, and a level runs
-at most two rounds; the engine, whose router ends clean, passes its ECO
-database through unchanged. With a 4 um halo the collector's net lost M4
-over 8 um of the spine, and one round of the router ran for 52 minutes on
-one thread before the run was stopped; with 2 um the top's router ended its
-first round at 0 violations (run record 14).
+patch of the power grid in the spine. A stage of its own after the ECO stage
+routed each shorted net again on guides with no capacity on the shorted
+layer near the marker (run record 14). Since the spine's redesign the ECO
+stage's routing ends with no violations at either level, and that stage had
+nothing to repair in run records 18 and 19; it is removed, and the final
+stage reads the ECO stage's database. A routing violation left by the ECO
+stage now stands until sign-off's own check reports it.

@@ -168,8 +168,9 @@ Known limits and listed misses
    * - surviving mutants
      - 3 of 30 and 4 of 20, in the frozen engine and one 24-bit counter
        (verification plan, section Known gaps)
-   * - shorts stage
-     - still in the flow; it has found nothing to do in the last two builds
+   * - routing violations after the ECO stage
+     - the shorts stage is removed; a violation that the ECO stage's router
+       leaves is found only by sign-off's own check
    * - limits that read differently from the requirements
      - the 12 um limit on the spine and channels is tight for the spine's
        wiring, which needed the redesign of run record 18; the clock-buffer drop is budgeted at the whole 1.6%; the scan pins'

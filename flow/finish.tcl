@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/${design}_route.tcl
 
-load_stage 5_4_shorts.odb 1
+load_stage 5_3_eco.odb 1
 
 # every row gets fill of its own threshold voltage
 set fill_masters {}

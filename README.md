@@ -65,8 +65,6 @@ Open:
 - `make signoff` exiting 0: not yet seen. The target at `fc11755` has not
   run; a run from an empty build folder at that commit is the release build
   of 1.0
-- the shorts stage has done nothing in the last two builds and is still in
-  the flow
 - clock drivers of x6 stand in groups of up to 58 within 10 um of an SRAM
   (physical plan, section Clocks); the engine's share of the clock-buffer
   drop is 0.47% and 0.49% against its own target of 0.4%
