@@ -558,7 +558,7 @@ the swing begins where an engine selects the sample of each step. The activity
 is counted over the whole run, 7,256.5 ns or 6,531 cycles, with power-up, fill
 and drain.
 
-.. list-table:: SRAM enables in the engine's activity, share of the run, from ``make virus-load`` on the sign-off runs of run record 19
+.. list-table:: SRAM enables in the engine's activity, share of the run, from ``make virus-load`` on the sign-off runs of run record 20
    :header-rows: 1
 
    * - macros
@@ -583,10 +583,10 @@ Sign-off nonetheless counts every SRAM as accessed on every cycle. The
 engine's limits add 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each
 smaller macro, 11.0 mW an engine, to the power that the platform's Liberty
 gives the SRAM clock pins on every edge. Sign-off annotated the activity of
-100% of the pins of each level, 217,299 in the engine and 86,093 at the top,
+100% of the pins of each level, 217,299 in the engine and 86,079 at the top,
 against its minimum of 95%.
 
-.. list-table:: Power at the virus load, TT, from ``make virus-load`` on the sign-off runs of run record 19
+.. list-table:: Power at the virus load, TT, from ``make virus-load`` on the sign-off runs of run record 20
    :header-rows: 1
 
    * - level
@@ -609,14 +609,14 @@ Sign-off drop
 ~~~~~~~~~~~~~
 
 The maps show each level's static drop on VDD and rise on VSS at the virus
-load, from the sign-off runs of run record 19 at TT (0.7 V). A cell takes the
+load, from the sign-off runs of run record 20 at TT (0.7 V). A cell takes the
 largest figure of its supply pins. A macro, or an engine at the top, takes the
 figure of its supply-pin node over its whole outline, because the analysis
 feeds a hardened block there. The square marks the worst point. ``make
 ir-maps`` draws the maps with a summary for each level, and ``make
 doc-figures`` copies them here.
 
-.. list-table:: Worst static drop at the virus load, from ``make ir-maps`` on the sign-off runs of run record 19
+.. list-table:: Worst static drop at the virus load, from ``make ir-maps`` on the sign-off runs of run record 20
    :header-rows: 1
 
    * - level
@@ -643,14 +643,14 @@ doc-figures`` copies them here.
      - 6.32 mV (0.903%)
      - (74.03, 314.73)
      - supply pins of ``g_engine[0]``
-     - 3.46 mV at (10.23, 238.41), in the west margin beside the dealer, at
+     - 3.45 mV at (10.23, 238.41), in the west margin beside the dealer, at
        the clock repair buffer ``wire4266`` (``BUFx12f``)
    * - top
      - VSS
      - 7.25 mV (1.035%)
      - (208.82, 316.73)
      - supply pins of ``g_engine[1]``
-     - 4.21 mV at (209.20, 204.66), the clock buffer ``clkbuf_0_clk_regs`` in
+     - 4.19 mV at (209.20, 204.66), the clock buffer ``clkbuf_0_clk_regs`` in
        the middle of the spine, beside cells of the collector
 
 .. figure:: figures/mlse_engine_ir_vdd.png
@@ -663,11 +663,11 @@ doc-figures`` copies them here.
 
 .. figure:: figures/mlse_cluster_ir_vdd.png
 
-   Top, VDD drop at the virus load, from the sign-off run of run record 19.
+   Top, VDD drop at the virus load, from the sign-off run of run record 20.
 
 .. figure:: figures/mlse_cluster_ir_vss.png
 
-   Top, VSS rise at the virus load, from the sign-off run of run record 19.
+   Top, VSS rise at the virus load, from the sign-off run of run record 20.
 
 ``make check-clock-ir`` adds the top's drop at each engine's supply pins to the
 engine's drop at each of its clock buffers and lists the worst clock buffers of
@@ -678,7 +678,7 @@ largest sum. The engine's share there, 0.47% and 0.49%, is above its design
 target of 0.4%, and the top's, 0.90% and 1.04%, below its 1.2%, so the sum
 meets 1.6% with 0.07% to spare on VSS.
 
-.. list-table:: Worst clock buffers over both levels at the virus load, from ``make check-clock-ir`` on the sign-off runs of run record 19
+.. list-table:: Worst clock buffers over both levels at the virus load, from ``make check-clock-ir`` on the sign-off runs of run record 20
    :header-rows: 1
 
    * - rail
@@ -707,8 +707,8 @@ meets 1.6% with 0.07% to spare on VSS.
      - ``BUFx12f_ASAP7_75t_L``
      - (10.10, 238.27)
      -
-     - 3.46 mV
-     - 3.46 mV (0.49%)
+     - 3.45 mV
+     - 3.45 mV (0.49%)
    * - VSS
      - ``g_engine[1].u_engine/clkbuf_macro_4``
      - ``BUFx4_ASAP7_75t_L``
@@ -728,8 +728,8 @@ meets 1.6% with 0.07% to spare on VSS.
      - ``BUFx6f_ASAP7_75t_L``
      - (209.09, 204.80)
      -
-     - 4.21 mV
-     - 4.21 mV (0.60%)
+     - 4.19 mV
+     - 4.19 mV (0.60%)
 
 Clocks
 ------
@@ -881,7 +881,7 @@ within each level and over both levels together. It fails on a copy of the
 engine's list in which two ``BUFx6f`` are grown to ``BUFx12f`` and moved 1.5 um
 apart beside the east column (``make clock-drivers-bad``).
 
-.. list-table:: Clock drivers of x6 or more, from ``make clock-drivers`` on the build of run record 19
+.. list-table:: Clock drivers of x6 or more, from ``make clock-drivers`` on the build of run record 20
    :header-rows: 1
 
    * - level
@@ -910,8 +910,8 @@ of ``g_engine[2]``, in the east margin on the leaves of the gated entry clocks
 of the collector's response FIFOs, with up to 32 within 5 um of one of them.
 The next was 39 within 10 um of the lane a window buffer of ``g_engine[3]``, in
 the west margin on the leaves of the dealer's FIFO entries and the deskew
-history. The rule does not cover x6. In run record 19 the drivers' drop at
-the top is at most 3.46 mV (0.49%), at ``wire4266``. Spreading them is open.
+history. The rule does not cover x6. In run record 20 the drivers' drop at
+the top is at most 3.45 mV (0.49%), at ``wire4266``. Spreading them is open.
 
 Repair after routing
 --------------------

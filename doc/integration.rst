@@ -12,7 +12,7 @@ edge and the decisions leave on the east edge, all level with the spine.
 AHB-Lite, ``fclk`` and ``frst_n`` are on the south edge.
 
 Figures marked as from the current build come from the final databases and
-the sign-off runs of the release build, run record 19. ``make top-outline``, ``make ir-maps``,
+the sign-off runs of the release build, run record 20. ``make top-outline``, ``make ir-maps``,
 ``make virus-load`` and ``make clock-drivers`` print them again from whatever
 build is present, and ``make doc-figures`` refreshes the maps in this document.
 
@@ -209,22 +209,22 @@ net above M7 and no supply above M9.
      - 0
    * - M2
      - signals, rails
-     - 71,099
+     - 71,866
    * - M3
      - signals, VDD and VSS straps
-     - 96,825
+     - 96,844
    * - M4
      - signals, via pads of the grid
-     - 60,792
+     - 60,818
    * - M5
      - signals
-     - 27,353
+     - 27,361
    * - M6
      - signals outside the reserved bands, VDD and VSS straps
-     - 16,914
+     - 16,150
    * - M7
      - signals, via stacks from M6 to M8
-     - 1,217
+     - 1,190
    * - M8, M9
      - VDD and VSS mesh, bump pins on M9
      - 0
@@ -266,17 +266,17 @@ register within the port skew limit of the mean.
      - port skew limit in ``func`` (ns)
    * - ``clk``
      - SS
-     - 0.539
+     - 0.537
      - 0.038
      - 0.056
    * - ``clk``
      - TT
-     - 0.397
+     - 0.395
      - 0.036
      - 0.056
    * - ``clk``
      - FF
-     - 0.318
+     - 0.316
      - 0.035
      - 0.056
    * - ``fclk``
@@ -1917,9 +1917,9 @@ engine's own maps are in the physical plan, section Power.
 Open items
 ----------
 
-Both levels are signed off: the release build of run record 19 gives
+Both levels are signed off: the release build of run record 20 gives
 ``SIGNOFF PASS`` for ``mlse_engine`` and ``mlse_cluster`` at commit
-``56e70c4``, with nothing pending. The items below are limits of that build
+``6743d9c``, tagged ``v1.0``, with nothing pending. The items below are limits of that build
 that the integrator should know.
 
 .. list-table::

@@ -10,16 +10,12 @@ about a spine that carries windows out and decisions back. Its own logic is
 the feed registers, per-lane deskew, the window dealer, the collector and an
 AHB-Lite register slave.
 
-Release 1.0 is not tagged yet. Its layout was built by ``make signoff`` from
-an empty build folder at commit ``56e70c4`` in 3 h 49 min, and both levels
-give ``SIGNOFF PASS`` there (run record 19). The target itself has not exited
-0: it miscounted its steps at ``56e70c4``. At ``c5edcf3``, on the same build,
-both levels passed again, but the four checks over both levels failed to find
-the engine's run, which ``fc11755`` corrects. The tag ``v1.0`` goes on the
-commit whose ``make signoff`` from an empty build folder exits 0. The
-hand-off manifest, ``runs/19_handoff_manifest.txt``, was made at
-``c5edcf3``, and its files are byte for byte those of the build at
-``56e70c4``.
+Release 1.0 is commit ``6743d9c``, tagged ``v1.0``. At that commit ``make
+signoff`` built both levels from an empty build folder, both levels give
+``SIGNOFF PASS``, every own check passes, and the target exited 0 in 4 h
+17 min (run record 20). The hand-off manifest of that build is
+``runs/20_handoff_manifest.txt``. The commits after the tag change only run
+records and documents.
 
 Delivered
 ---------
@@ -49,14 +45,14 @@ Delivered
        ``func`` and ``shift`` for both levels, the engine pin table, and a
        manifest with the building commit
      - ``build/handoff``; the manifest of the release build is
-       ``runs/19_handoff_manifest.txt``
+       ``runs/20_handoff_manifest.txt``
    * - run records, layout pictures, IR maps
      - ``runs/``, ``doc/figures/``
 
 Sign-off
 --------
 
-.. list-table:: Release build, commit ``56e70c4`` (run record 19)
+.. list-table:: Release build, commit ``6743d9c`` (run record 20)
    :header-rows: 1
 
    * - level
@@ -73,13 +69,13 @@ build: flat timing of both levels, layout, floorplan and scan targets, bump
 sources, the top's outline, scan shift through all 33 chains, the reset
 checks on RTL and gates, the order-limit probe, the clock-buffer drop over
 both levels, the IR maps, the clock drivers and the virus load. CI passes 14
-of 14 tests in a fresh clone of ``56e70c4`` with an empty HOME, in 22
-minutes. At ``c5edcf3`` it passes 14 of 14 in 25 minutes, run beside the sign-off runs.
+of 14 tests in a fresh clone of ``6743d9c`` with an empty HOME, in 23
+minutes.
 
 Targets and results
 -------------------
 
-.. list-table:: From run record 19
+.. list-table:: From run record 20
    :header-rows: 1
 
    * - target
@@ -87,17 +83,17 @@ Targets and results
      - measured
    * - core clock
      - 900 MHz at SS, 5% OCV, 33 ps setup uncertainty
-     - engine setup +12.0 ps, top +69.4 ps, extracted
+     - engine setup +12.0 ps, top +69.3 ps, extracted
    * - hold
      - FF, 8 ps uncertainty
-     - engine +3.9 ps, top +4.6 ps; flat timing +4.0 ps, across the engine
-       boundary +17.7 ps
+     - engine +3.9 ps, top +5.9 ps; flat timing +4.0 ps, across the engine
+       boundary +17.6 ps
    * - clock slew
      - 60 ps at TT
-     - engine 56.0 ps, top 52.1 ps
+     - engine 56.0 ps, top 51.3 ps
    * - skew at the top's port registers
      - sign-off's bar, 55.6 ps
-     - 37.7 ps at SS, 35.3 ps at FF
+     - 38.2 ps at SS, 35.2 ps at FF
    * - throughput
      - at least 4,490 pairs per 1,000 cycles with six engines
      - 4,500
@@ -138,15 +134,11 @@ Known limits and listed misses
 
    * - item
      - state
-   * - ``make signoff`` at ``56e70c4``
-     - every one of its 17 steps passed, but the target exited 2: it counted
-       the PASS lines that the steps print themselves (147) against 17.
-       Commit ``a0bdf20`` counts only the steps' own result lines. Run again
-       on the same build, the target began the top's sign-off while the
-       engine's still ran, and the top's levels group failed; commit
-       ``c5edcf3`` makes the top's run wait, and there the four checks over
-       both levels failed on a clash of variable names, removed in
-       ``fc11755``. The target has not yet exited 0.
+   * - repeatability of the top's build
+     - the top's detailed placement mirrored 3 of 23,635 instances otherwise in
+       run record 20 than in run record 19, at the same positions, so the
+       top's later stages differ slightly from one build to the next; the
+       engine's build repeats byte for byte
    * - SRAM models
      - typical-only views; SRAM timing and power are estimates, the power
        from the engine's limits

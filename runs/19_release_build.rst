@@ -211,3 +211,6 @@ Run by hand at ``fc11755`` on the same sign-off runs, ``make check-clock-ir
 ir-maps clock-drivers virus-load`` passes: VDD 1.37% and VSS 1.53% at the
 clock buffers, 3 drivers of x8 or more at least 57.74 um apart. The target
 at ``fc11755`` has not run.
+
+The target at ``6743d9c``, with the shorts stage removed, ran from an empty
+build folder and exited 0 (run record 20).

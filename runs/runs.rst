@@ -215,3 +215,12 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 0 after both global routings
      - 0 router violations, no shorts
      - 27,988 instances, 628,200 with fill; die 417.74 x 419.58 um
+   * - 20_release_1_0 (both)
+     - both
+     - ``make signoff`` from an empty build folder at commit 6743d9c, the shorts stage removed: both levels ``SIGNOFF PASS``, every own check passes, the target exits 0 in 4 h 17 min; tagged v1.0
+     - +69.3
+     - 0
+     - +5.9 (flat +4.0, boundary +17.6)
+     - 0 after both global routings
+     - 0 router violations
+     - 27,981 instances, 628,226 with fill; die 417.74 x 419.58 um

@@ -1,19 +1,19 @@
 name,figure,value
 mlse_cluster,bench_latency_cycles,790
 mlse_cluster,bench_pairs_per_kcycle,4500
-mlse_cluster,cell_area_um2,3842.94
+mlse_cluster,cell_area_um2,3842.14
 mlse_cluster,core_area_um2,173473
 mlse_cluster,die_area_um2,175277
 mlse_cluster,excepted_endpoints,2660
 mlse_cluster,exceptions,24
-mlse_cluster,hold_slack_ns,0.004557
+mlse_cluster,hold_slack_ns,0.005854
 mlse_cluster,max_delays_ns,3.611
 mlse_cluster,period_ns,1.111
-mlse_cluster,power_mw,339.067
-mlse_cluster,setup_slack_ns,0.069395
+mlse_cluster,power_mw,339.065
+mlse_cluster,setup_slack_ns,0.069256
 mlse_cluster,synth_cells,19086
 mlse_cluster,timed_endpoints,22194
-mlse_cluster,wire_length_um,274200
+mlse_cluster,wire_length_um,274228
 mlse_engine,bench_latency_cycles,790
 mlse_engine,bench_pairs_per_kcycle,4500
 mlse_engine,cell_area_um2,7974.98

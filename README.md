@@ -8,33 +8,28 @@ level `mlse_cluster` holds the feed registers, per-lane deskew, the window
 dealer, the collector and an AHB-Lite register slave, and places six copies of
 the hardened 16-state Viterbi engine `mlse_engine`, each with seven SRAMs.
 
-![top, routed (run record 19): six engines, the feed side in the west margin, the collector in the east margin](runs/cluster_final.png)
+![top, routed (run record 20): six engines, the feed side in the west margin, the collector in the east margin](runs/cluster_final.png)
 
 ## Targets and results
 
-Both levels are **signed off**. `make signoff` built both levels at commit
-`56e70c4` from an empty build folder in 3 h 49 min (run record 19), giving
-`SIGNOFF PASS` for the engine with 28 groups and for the top with 29.
-`signoff/pending` was empty, and every own check passed. The target itself
-has not yet exited 0. At `56e70c4` it miscounted its steps. At `c5edcf3`, run
-on the same build, both levels gave `SIGNOFF PASS` again and 13 of its 17
-steps passed. The four checks over both levels failed to find the engine's
-run, through a variable-name clash that `fc11755` removes; run by hand at
-`fc11755`, they pass. Release 1.0 is not tagged yet (`doc/release_notes.rst`).
-Figures below are from run record 19.
+Both levels are **signed off**, and release 1.0 is tagged `v1.0` at commit
+`6743d9c`. At that commit `make signoff` built both levels from an empty build
+folder, gave `SIGNOFF PASS` for the engine with 28 groups and for the top
+with 29, passed every own check and exited 0, in 4 h 17 min (run record 20).
+`signoff/pending` is empty. Figures below are from run record 20.
 
 | target | requirement | measured |
 |---|---|---|
 | core clock, engine | 900 MHz at SS, 5% OCV, 33 ps setup uncertainty | setup +12.0 ps, extracted |
 | hold, engine | FF, 8 ps uncertainty | +3.9 ps |
-| core clock, top | as above | setup +69.4 ps at SS, extracted |
-| hold, top | as above | +4.6 ps at FF after 8 hold buffers in the ECO stage; flat timing across the engine boundary +17.7 ps at FF |
-| clock slew | 60 ps at TT | engine 56.0 ps; top 52.1 ps, none over 60 ps |
-| skew at port registers | sign-off's bar, 55.6 ps at SS | top 37.7 ps at SS, 0 of 143 port registers over |
+| core clock, top | as above | setup +69.3 ps at SS, extracted |
+| hold, top | as above | +5.9 ps at FF after 2 hold buffers in the ECO stage; flat timing across the engine boundary +17.6 ps at FF |
+| clock slew | 60 ps at TT | engine 56.0 ps; top 51.3 ps, none over 60 ps |
+| skew at port registers | sign-off's bar, 55.6 ps at SS | top 38.2 ps at SS, 0 of 143 port registers over |
 | throughput | at least 4,490 pairs per 1,000 cycles with six engines | 4,500 |
 | latency | at most 1,200 cycles at or below the rated load | 1,015 cycles worst (run `slow`), 790 at the rated load |
 | engine size | about 30,000 instances, ceiling 60,000 | 55,640 cells synthesized, 63,202 placed cells |
-| top size | about 13,000 instances, ceiling 26,000 | 19,086 cells synthesized (sign-off's size check); 27,988 instances before fill, with taps and buffers |
+| top size | about 13,000 instances, ceiling 26,000 | 19,086 cells synthesized (sign-off's size check); 27,981 instances before fill, with taps and buffers |
 | die area | engine at most 25,000 um², top at most 183,000 um² | 24,788 um² and 175,277 um² |
 | SLVT share | at most 32% of instances | engine 1.0%, top 0.1% |
 | top channels | at most 12 um | spine 11.88 um, channels 10.04 um, end margins 11.66 and 11.77 um |
@@ -49,22 +44,22 @@ RTL freeze: commit `2d5aef4` for the top, `3b2374c` for the engine. Release
 1.0 is described in `doc/release_notes.rst`.
 
 Closed:
-- both levels `SIGNOFF PASS`, built by `make signoff` from an empty build
-  folder at `56e70c4` in 3 h 49 min, and again at `c5edcf3` on that build
-  (run record 19)
+- both levels `SIGNOFF PASS` at `6743d9c`, built by `make signoff` from an
+  empty build folder, which exited 0 with 17 of 17 steps passing
+  (run record 20); tagged `v1.0`
 - own checks on that build: flat timing of both levels, layout targets, bump
   sources, floorplan and scan targets, top outline, scan shift through all
   33 chains, reset checks on RTL and gates, order limit, clock-buffer IR over
   both levels, IR maps, clock drivers, virus load
 - hand-off views of both levels, read back as an integrator would, with the
   stand-alone SDC within 1 ps of the flow's timing (`make handoff`); manifest
-  in `runs/19_handoff_manifest.txt`
-- CI: 14 of 14 tests in a fresh clone of `c5edcf3` with an empty HOME, in 25 minutes
+  in `runs/20_handoff_manifest.txt`
+- CI: 14 of 14 tests in a fresh clone of `6743d9c` with an empty HOME, in 23 minutes
 
 Open:
-- `make signoff` exiting 0: not yet seen. The target at `fc11755` has not
-  run; a run from an empty build folder at that commit is the release build
-  of 1.0
+- the top's build does not repeat exactly: its detailed placement mirrored 3
+  of 23,635 instances otherwise than in run record 19, so its later stages
+  differ slightly (run record 20)
 - clock drivers of x6 stand in groups of up to 58 within 10 um of an SRAM
   (physical plan, section Clocks); the engine's share of the clock-buffer
   drop is 0.47% and 0.49% against its own target of 0.4%
@@ -85,8 +80,8 @@ bad-input twins, places the engine, runs the early sign-off on the placed
 engine and on the top's netlist, and checks the floorplan and scan targets,
 including a run on a deliberately turned macro that must fail. The goals of
 the sign-off configuration need the layout's die area, so CI leaves that group
-to the sign-off runs. In a fresh clone of commit `c5edcf3`, with an empty HOME,
-its 14 tests passed in 25 minutes, beside the sign-off runs.
+to the sign-off runs. In a fresh clone of commit `6743d9c`, with an empty HOME,
+its 14 tests passed in 23 minutes, beside the engine's build.
 
 | make target | what it builds |
 |---|---|
