@@ -54,7 +54,8 @@ Closed:
 - hand-off views of both levels, read back as an integrator would, with the
   stand-alone SDC within 1 ps of the flow's timing (`make handoff`); manifest
   in `runs/20_handoff_manifest.txt`
-- CI: 14 of 14 tests in a fresh clone of `6743d9c` with an empty HOME, in 23 minutes
+- CI: 14 of 14 tests in a fresh clone of `6743d9c` with an empty HOME, in 23 minutes;
+  14 of 14 again at `0058248`, which changes documents and run records only, in 25 minutes
 
 Open:
 - the top's build does not repeat exactly: its detailed placement mirrored 3
