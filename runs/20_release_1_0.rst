@@ -185,3 +185,6 @@ Commit ``6743d9c`` is tagged ``v1.0``. CI passed 14 of 14 tests at that
 commit, in a fresh clone with an empty HOME, in 23 minutes (05:09 to 05:32,
 beside the engine's build). The commits after it change only run records
 and documents.
+At commit ``0058248``, which adds this record and the documents' new
+figures, CI passed 14 of 14 tests again in a fresh clone with an empty HOME,
+in 25 minutes.
