@@ -31,25 +31,26 @@ module mlse_ahb_regs #(
 
   localparam logic [17:0] TAP_RESET = 18'h00008;
 
-  assign hreadyout = ~reset;
-  assign hresp     = 1'b0;
-
   // address phase
   //
-  // a data phase cut by the reset is dropped, so that no write lands after the reset values are set,
-  // while an address phase held on the bus through the reset is taken in the first cycle after it
+  // hreadyout stays high in reset, and a transfer whose data phase falls in reset or is cut
+  // by it ends with a two-cycle ERROR and is not carried out. holding an address phase
+  // through the reset instead would need state that a power-up leaves undefined
   logic       address_valid;
   logic [4:0] address;
   logic       address_write;
   logic [2:0] address_size;
+  logic       error_first;
+  logic       error_second;
 
   always_ff @(posedge fclk) begin
-    if (reset) begin
-      address_valid <= 1'b0;
-    end else if (hready) begin
-      address_valid <= hsel & htrans[1];
-    end
+    address_valid <= hready & hsel & htrans[1];
+    error_second  <= error_first;
   end
+
+  assign error_first = address_valid & reset & ~error_second;
+  assign hreadyout   = ~error_first;
+  assign hresp       = error_first | error_second;
 
   always_ff @(posedge fclk) begin
     if (hready) begin
@@ -119,11 +120,15 @@ module mlse_ahb_regs #(
     deskew <= next_deskew;
   end
 
+  logic update_write;
+
+  assign update_write = write_enable && (address[4:2] == 3'd0) && strobe[0] && hwdata[0];
+
   always_ff @(posedge fclk) begin
     if (reset) begin
       update_request <= 1'b0;
     end else begin
-      update_request <= write_enable && (address[4:2] == 3'd0) && strobe[0] && hwdata[0];
+      update_request <= update_write;
     end
   end
 
@@ -131,14 +136,18 @@ module mlse_ahb_regs #(
   logic [4:0]  read_address;
   logic [31:0] read_value;
   logic        mirror_valid;
+  logic        busy;
 
   assign read_address = hready ? haddr : address;
   assign mirror_valid = ~core_in_reset;
 
+  // a read in the cycle of the CTRL write, or the next, already counts its request
+  assign busy = update_busy | update_request | update_write;
+
   always_comb begin
     case (read_address[4:2])
       3'd1: read_value = {16'b0, status_generation & {8{mirror_valid}}, 4'b0, status_applying & mirror_valid,
-                          status_ready & mirror_valid, update_busy, core_in_reset};
+                          status_ready & mirror_valid, busy, core_in_reset};
       3'd2: read_value = {10'b0, next_tap_a[17:12], 2'b0, next_tap_a[11:6], 2'b0, next_tap_a[5:0]};
       3'd3: read_value = {10'b0, next_tap_b[17:12], 2'b0, next_tap_b[11:6], 2'b0, next_tap_b[5:0]};
       3'd4: read_value = {18'b0, next_deskew[11:6], 2'b0, next_deskew[5:0]};

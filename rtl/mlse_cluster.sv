@@ -128,6 +128,7 @@ module mlse_cluster #(
     .tap_b          (tap_b),
     .deskew         (deskew),
     .need_taps      (need_taps),
+    .core_in_reset  (core_in_reset),
     .ack            (update_ack),
     .req            (update_req),
     .word           (update_word),

@@ -41,9 +41,10 @@ module mlse_status_send (
     end
   end
 
-  // no reset, so that a capture in the fabric during a core reset sees a whole word
+  // no reset, and no load in reset, so that a capture in the fabric that is still
+  // under way when the reset begins sees a whole word
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load && !reset) begin
       word <= status;
     end
   end

@@ -128,6 +128,7 @@ module mlse_tap_control #(
     end
   end
 
-  assign status = {taps_loaded, held_valid | (state != IDLE), generation, update_window};
+  // a held word counts as applied in the cycle that raises the generation
+  assign status = {taps_loaded, (held_valid & ~apply_done) | (state != IDLE), generation, update_window};
 
 endmodule

@@ -6,6 +6,7 @@ module mlse_update_send (
   input  logic [17:0] tap_b,
   input  logic [11:0] deskew,
   input  logic        need_taps,
+  input  logic        core_in_reset,
   input  logic        ack,
   output logic        req,
   output logic [47:0] word,
@@ -26,19 +27,23 @@ module mlse_update_send (
     .q     ({need_taps_sync, ack_sync})
   );
 
-  assign start = !req && !ack_sync && (pending || need_taps_sync);
+  // nothing starts while the core is in reset, and a transfer in flight is withdrawn,
+  // so that the reload after release takes the registers as they stand then
+  assign start = !req && !ack_sync && !core_in_reset && (pending || need_taps_sync);
 
   always_ff @(posedge fclk) begin
     if (reset) begin
       req     <= 1'b0;
       pending <= 1'b0;
     end else begin
-      if (start) begin
+      if (core_in_reset) begin
+        req <= 1'b0;
+      end else if (start) begin
         req <= 1'b1;
       end else if (req && ack_sync) begin
         req <= 1'b0;
       end
-      if (update_request) begin
+      if (update_request || (core_in_reset && req && !ack_sync)) begin
         pending <= 1'b1;
       end else if (start) begin
         pending <= 1'b0;
@@ -46,7 +51,7 @@ module mlse_update_send (
     end
   end
 
-  // the word has no reset and changes only while req and ack are both low
+  // the word has no reset and changes only while req and ack are both low, outside a core reset
   always_ff @(posedge fclk) begin
     if (start) begin
       word <= {deskew, tap_b, tap_a};

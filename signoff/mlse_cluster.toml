@@ -96,7 +96,7 @@ reason = "the core-in-reset flag into fclk, the update's four-phase request and 
 scheme = "qualified"
 from = ["u_update_receive.word", "status_word"]
 to = ["held_word", "fabric_status"]
-reason = "a held word changes only while its request and acknowledge are both low, and is taken after the synchronized request rises"
+reason = "a held word is loaded only while its request and acknowledge are both low and the core is out of reset, and is taken after the synchronized request rises"
 
 [[allow]]
 what = "unread_input"
@@ -110,5 +110,5 @@ reason = "no writable register has a field in these bits; writes to them are ign
 
 [[allow]]
 what = "constant_output"
-names = ["hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]", "hresp"]
-reason = "no register has a field above bit 23, so those read bits are always 0, and every transfer ends OKAY (Interface, Register map)"
+names = ["hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]"]
+reason = "no register has a field above bit 23, so those read bits are always 0 (Interface, Register map)"

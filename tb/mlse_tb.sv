@@ -566,16 +566,25 @@ module mlse_tb;
   end
 
   // bus monitor
+  //
+  // the subordinate inserts no wait state, and answers ERROR only to a transfer
+  // whose data phase meets the fabric reset
   int fabric_release_edges = 0;
+  bit error_second_due = 1'b0;
 
   always @(posedge fclk) begin : bus_monitor
     if (monitor_on) begin
-      if ($isunknown(hreadyout) || $isunknown(hresp)) fail("hreadyout or hresp unknown");
-      if (hresp !== 1'b0) fail("hresp is not OKAY");
-      if (frst_n === 1'b0 && hreadyout !== 1'b0) fail("hreadyout high during fabric reset");
-      if (frst_n === 1'b1 && fabric_release_edges >= 2 && hreadyout !== 1'b1)
-        fail("wait state: hreadyout low outside fabric reset");
+      if ($isunknown(hreadyout) || $isunknown(hresp)) begin
+        fail("hreadyout or hresp unknown");
+      end else begin
+        if (error_second_due && !(hresp && hreadyout)) fail("ERROR response without its second cycle");
+        if (!error_second_due && hresp && hreadyout) fail("ERROR response without its first cycle");
+        if (!hreadyout && !hresp) fail("wait state: hreadyout low without ERROR");
+        if (hresp && !hreadyout && frst_n === 1'b1 && fabric_release_edges >= 3)
+          fail("ERROR response outside fabric reset");
+      end
     end
+    error_second_due = hresp === 1'b1 && hreadyout === 1'b0;
     if (frst_n !== 1'b1) fabric_release_edges = 0;
     else if (fabric_release_edges < 1000) fabric_release_edges++;
   end
@@ -589,6 +598,7 @@ module mlse_tb;
   logic [2:0] op_size [0:MAX_OPS-1];
   logic [31:0] op_wdata [0:MAX_OPS-1];
   logic [31:0] op_rdata [0:MAX_OPS-1];
+  bit op_error [0:MAX_OPS-1];
   realtime op_accept_time [0:MAX_OPS-1];
   realtime op_done_time [0:MAX_OPS-1];
   int op_total = 0;
@@ -608,6 +618,7 @@ module mlse_tb;
     op_wdata[op_total] = data;
     op_wait[op_total] = 0;
     op_rdata[op_total] = 'x;
+    op_error[op_total] = 1'b0;
     op_accept_time[op_total] = -1.0;
     op_done_time[op_total] = -1.0;
     op_total++;
@@ -695,7 +706,8 @@ module mlse_tb;
         if (data_index >= 0) begin
           op_rdata[data_index] = hrdata;
           op_done_time[data_index] = $realtime;
-          if (!op_write[data_index] && op_select[data_index] && $isunknown(hrdata))
+          op_error[data_index] = op_select[data_index] && hresp === 1'b1;
+          if (!op_write[data_index] && op_select[data_index] && !op_error[data_index] && $isunknown(hrdata))
             fail($sformatf("hrdata unknown on a read of 0x%02h", op_address[data_index]));
           done++;
         end
@@ -790,7 +802,15 @@ module mlse_tb;
     op_clear();
     op_add(1'b1, address, data);
     ahb_run();
-    model_write(address, data, 3'd2);
+    if (op_error[0]) fail($sformatf("write of 0x%02h answered ERROR", address));
+    else model_write(address, data, 3'd2);
+  endtask
+
+  // the model takes every write of the list that ended OKAY
+  task automatic model_take_writes();
+    for (int i = 0; i < op_total; i++)
+      if (op_select[i] && op_trans[i][1] && op_write[i] && !op_error[i])
+        model_write(op_address[i], op_wdata[i], op_size[i]);
   endtask
 
   task automatic reg_read(input logic [4:0] address, output logic [31:0] data);
@@ -798,7 +818,8 @@ module mlse_tb;
     op_add(1'b0, address, 32'h0);
     ahb_run();
     data = op_rdata[0];
-    check_read(address, data, "read");
+    if (op_error[0]) fail($sformatf("read of 0x%02h answered ERROR", address));
+    else check_read(address, data, "read");
   endtask
 
   task automatic read_status(output logic [31:0] value);
@@ -883,8 +904,6 @@ module mlse_tb;
   task automatic fabric_reset_fall();
     frst_fall_time = $realtime;
     frst_n = 1'b0;
-    #0.001;
-    if (hreadyout !== 1'b0) fail("hreadyout did not fall with frst_n");
   endtask
 
   task automatic fabric_reset_rise();
@@ -899,7 +918,6 @@ module mlse_tb;
     frst_n = 1'b0;
     #0.001;
     if (feed_ready !== 1'b0) fail("feed_ready did not fall with rst_n");
-    if (hreadyout !== 1'b0) fail("hreadyout did not fall with frst_n");
   endtask
 
   // feed_ready rise after release
@@ -1478,6 +1496,7 @@ module mlse_tb;
     end
     $display("INFO output beats per tap set: %0d %0d %0d %0d", used[0], used[1], used[2], used[3]);
     print_latency();
+    reload_checks();
     finish_run();
   endtask
 
@@ -1671,7 +1690,8 @@ module mlse_tb;
     logic [7:0] generation;
     logic [4:0] registers [3];
     bit busy_seen;
-    watchdog_ns = 20000.0;
+    bit write_error;
+    watchdog_ns = 30000.0;
     power_up();
 
     // access types
@@ -1768,20 +1788,35 @@ module mlse_tb;
     for (int i = 0; i < 3; i++) op_add(1'b0, ADDR_STATUS, 32'h0);
     for (int i = 0; i < 160; i++) op_add(1'b0, 5'(4 * (i % 8)), 32'h0);
     ahb_run();
-    busy_seen = 1'b0;
+    busy_seen = 1'b1;
     for (int i = 1; i < op_total; i++) begin
       check_read(op_address[i], op_rdata[i], "reads across an update");
       if (op_address[i] == ADDR_STATUS) begin
-        if (op_rdata[i][1] && i <= 3) busy_seen = 1'b1;
+        if (!op_rdata[i][1] && i <= 3) busy_seen = 1'b0;
         if (op_rdata[i][15:8] != generation && op_rdata[i][15:8] != generation + 8'd1)
           fail($sformatf("GENERATION %0d during an update from %0d", op_rdata[i][15:8], generation));
       end
     end
     if (!busy_seen)
-      fail($sformatf("UPDATE_BUSY reads 0 in the three cycles after the CTRL write (STATUS 0x%08h 0x%08h 0x%08h)",
+      fail($sformatf("UPDATE_BUSY reads 0 in a read right after the CTRL write (STATUS 0x%08h 0x%08h 0x%08h)",
                      op_rdata[1], op_rdata[2], op_rdata[3]));
-    wait_generation(generation + 8'd1, 4000.0, status);
+
+    // a STATUS read whose address phase is the CTRL write's data phase, and one with an idle cycle between
     wait_settled(status);
+    generation = status[15:8];
+    for (int gap = 0; gap < 2; gap++) begin
+      op_clear();
+      op_add(1'b1, ADDR_CTRL, 32'h1);
+      if (gap == 1) op_add_raw(1'b1, 2'b00, 1'b0, ADDR_STATUS, 3'd2, 32'h0);
+      op_add(1'b0, ADDR_STATUS, 32'h0);
+      ahb_run();
+      if (op_rdata[op_total - 1] != {16'd0, generation, 8'h06})
+        fail($sformatf("STATUS 0x%08h in the read %0d cycles after the CTRL write, expected 0x%08h", op_rdata[op_total - 1],
+                       gap + 1, {16'd0, generation, 8'h06}));
+      wait_generation(generation + 8'd1, 4000.0, status);
+      wait_settled(status);
+      generation = status[15:8];
+    end
 
     // an UPDATE write held behind wait states requests exactly one update
     generation = status[15:8];
@@ -1816,7 +1851,7 @@ module mlse_tb;
     if (value != 0) fail($sformatf("UPDATE_WINDOW reads %0d after the core reset", value));
     check_all_registers("after core reset");
 
-    // transfer held by a fabric reset
+    // transfers in a fabric reset end with ERROR and change nothing
     fork
       begin
         #(pick(1, 2400) / 1000.0);
@@ -1835,13 +1870,39 @@ module mlse_tb;
       end
     join
     model_reset();
-    model_write(ADDR_TAP_B, 32'h0003_0201, 3'd2);
-    if (op_accept_time[0] <= frst_rise_time || op_accept_time[0] > frst_rise_time + 3.0 * FCLK_PERIOD)
-      fail($sformatf("transfer held in fabric reset accepted %0.3f ns after the reset ended", op_accept_time[0] - frst_rise_time));
-    else
-      $display("INFO transfer held in fabric reset completed %0.3f ns after frst_n rose", op_accept_time[0] - frst_rise_time);
-    check_read(ADDR_TAP_B, op_rdata[1], "write held in fabric reset");
-    check_read(ADDR_TAP_A, op_rdata[2], "after fabric reset");
+    for (int i = 0; i < 3; i++)
+      if (!op_error[i]) fail($sformatf("transfer %0d in the fabric reset ended OKAY", i));
+    check_all_registers("after fabric reset");
+
+    // address phases that another subordinate's wait states hold, with the fabric reset falling
+    // as the first of them begins, so that HREADY completes them in reset or around its end
+    for (int waits = 4; waits <= 20; waits++) begin
+      logic [31:0] data;
+      data = xorshift(bus_rng) & TAP_MASK;
+      op_clear();
+      op_add_other(waits);
+      op_add(1'b1, ADDR_TAP_A, data);
+      op_add(1'b0, ADDR_TAP_A, 32'h0);
+      fork
+        ahb_run();
+        begin
+          wait (op_accept_time[0] >= 0.0);
+          #0.1;
+          fabric_reset_fall();
+          #(RESET_LENGTH);
+          fabric_reset_rise();
+        end
+      join
+      model_reset();
+      model_take_writes();
+      write_error = op_error[1];
+      if (waits == 4 && !write_error) fail("write completed by HREADY in the fabric reset ended OKAY");
+      if (!op_error[2]) check_read(ADDR_TAP_A, op_rdata[2], $sformatf("write behind %0d wait states", waits));
+      $display("INFO write behind %0d wait states of another subordinate across a fabric reset: %s", waits,
+               write_error ? "ERROR" : "OKAY, written");
+      check_all_registers($sformatf("after a fabric reset with a write behind %0d wait states", waits));
+      wait_fclk(4);
+    end
     check_all_registers("after fabric reset");
     wait_settled(status);
     if (status != STATUS_AFTER_RELOAD) fail($sformatf("STATUS 0x%08h after the fabric reset", status));
@@ -1917,9 +1978,8 @@ module mlse_tb;
         end
       join
       model_reset();
-      if (op_accept_time[0] <= frst_rise_time || op_accept_time[0] > frst_rise_time + 3.0 * FCLK_PERIOD)
-        fail($sformatf("read held in fabric reset accepted %0.3f ns after the reset ended", op_accept_time[0] - frst_rise_time));
-      check_read(ADDR_TAP_A, op_rdata[0], "read held in fabric reset");
+      if (!op_error[0]) fail("read in the fabric reset ended OKAY");
+      check_all_registers("after fabric reset");
 
       wait_settled(status);
       if (status[15:8] == previous_generation + 8'd1) begin
@@ -1947,6 +2007,182 @@ module mlse_tb;
     wait_all_outputs();
     print_latency();
     finish_run();
+  endtask
+
+  // a short stream: 416 pairs, of which the first two windows decide 384 exactly as in the whole case
+  task automatic queue_short_stream(input int set);
+    int first;
+    @(negedge clk);
+    first = play_count;
+    queue_rows(0, 52, set, 1'b0);
+    play_beat[first][96] = 1'b1;
+    if (play_beat[first][104:97] < 30) play_beat[first][104:97] = 8'd30;
+    for (int i = first; i < play_count; i++) play_rate[i] = stream_increment(52);
+    for (int i = first + 48; i < play_count; i++) expect_data[i] = 1'b0;
+    for (int i = first + 48; i < play_count; i++) expect_beat[i][32] = 1'b0;
+  endtask
+
+  // STATUS reads of the list from index first on, across one word taken and applied: the read
+  // that first shows the new GENERATION, and every later one, must show APPLYING 0, and no read
+  // in the core reset may show a transfer under way unless one was requested
+  task automatic check_status_poll(input int first, input bit busy_ok, input string context_text);
+    bit busy_allowed;
+    bit have_old;
+    bit changed;
+    logic [7:0] old_generation;
+    busy_allowed = busy_ok;
+    have_old = 1'b0;
+    changed = 1'b0;
+    old_generation = 0;
+    for (int i = first; i < op_total; i++) begin
+      logic [31:0] value;
+      if (op_address[i] != ADDR_STATUS || op_write[i] || !op_select[i]) continue;
+      value = op_rdata[i];
+      check_status_word(value, context_text);
+      if (value[0]) begin
+        if (value[1] && !busy_allowed) begin
+          fail($sformatf("%s: STATUS 0x%08h, an update under way in the core reset", context_text, value));
+          busy_allowed = 1'b1;
+        end
+        continue;
+      end
+      if (!have_old) begin
+        old_generation = value[15:8];
+        have_old = 1'b1;
+      end else if (value[15:8] != old_generation) begin
+        if (value[15:8] != old_generation + 8'd1)
+          fail($sformatf("%s: GENERATION went from %0d to %0d", context_text, old_generation, value[15:8]));
+        changed = 1'b1;
+        if (value[3])
+          fail($sformatf("%s: STATUS 0x%08h shows the new GENERATION with APPLYING 1", context_text, value));
+      end
+    end
+    if (!changed) fail($sformatf("%s: GENERATION did not change in %0d reads", context_text, op_total - first));
+  endtask
+
+  // a core reset with bus transfers started at a given fclk cycle into it; the list is run
+  // as it stands, followed by STATUS reads in every cycle
+  task automatic core_reset_with_list(input int start_cycle, input int reads);
+    for (int i = 0; i < reads; i++) op_add(1'b0, ADDR_STATUS, 32'h0);
+    wait_all_outputs();
+    @(posedge fclk);
+    #(FCLK_PERIOD * 0.3);
+    fork
+      begin
+        core_reset_fall();
+        @(negedge clk);
+        restart_lists();
+        #(RESET_LENGTH - ($realtime - rst_fall_time));
+        core_reset_rise();
+      end
+      begin
+        wait_fclk(start_cycle - 1);
+        ahb_run();
+      end
+    join
+    model_take_writes();
+  endtask
+
+  // single updates polled in every cycle, then reloads after core resets that meet bus traffic;
+  // runs on case taps
+  task automatic reload_checks();
+    logic [7:0] generation;
+    logic [31:0] status;
+    watchdog_ns = $realtime + 60000.0;
+    wait_all_outputs();
+    @(negedge clk);
+    restart_lists();
+    program_and_update(0, generation);
+
+    // single updates, with STATUS read in every cycle; the status copy takes about 20 clk
+    // cycles, so many updates at varied phases are needed to meet every cycle of it
+    for (int k = 0; k < 64; k++) begin
+      wait_settled(status);
+      #(pick(0, 2500) / 100.0);
+      op_clear();
+      op_add(1'b1, ADDR_CTRL, 32'h1);
+      for (int i = 0; i < 240; i++) op_add(1'b0, ADDR_STATUS, 32'h0);
+      ahb_run();
+      check_status_poll(1, 1'b1, $sformatf("update %0d", k));
+    end
+    wait_settled(status);
+    @(negedge clk);
+    restart_lists();
+    latency_on = 1'b1;
+    pace_mode = PACE_TOKEN;
+    feed_enable = 1'b1;
+    queue_short_stream(0);
+    wait_all_outputs();
+
+    // taps written in the core reset, with no CTRL write: the reload carries them
+    op_clear();
+    op_add(1'b1, ADDR_TAP_A, tap_a_word(case_taps[1]));
+    op_add(1'b1, ADDR_TAP_B, tap_b_word(case_taps[1]));
+    op_add(1'b1, ADDR_DESKEW, deskew_word(0, 0));
+    core_reset_with_list(4, 280);
+    check_status_poll(3, 1'b0, "reload after taps written in the core reset");
+    wait_settled(status);
+    if (status != STATUS_AFTER_RELOAD)
+      fail($sformatf("STATUS 0x%08h after taps written in the core reset", status));
+    check_all_registers("after taps written in the core reset");
+    queue_short_stream(1);
+    wait_all_outputs();
+
+    // an update in transfer when the core reset falls, and taps written after it: the reload
+    // carries the later taps
+    wait_settled(status);
+    program_taps(case_taps[0], 0, 0);
+    op_clear();
+    op_add(1'b1, ADDR_CTRL, 32'h1);
+    wait_all_outputs();
+    @(posedge fclk);
+    #(FCLK_PERIOD * 0.3);
+    fork
+      begin
+        ahb_run();
+      end
+      begin
+        wait (op_accept_time[0] >= 0.0);
+        wait_fclk(1);
+        #(FCLK_PERIOD * 0.4);
+        core_reset_fall();
+        @(negedge clk);
+        restart_lists();
+        #(RESET_LENGTH - ($realtime - rst_fall_time));
+        core_reset_rise();
+      end
+      begin
+        wait (rst_n === 1'b0);
+        wait_fclk(6);
+        op_clear();
+        op_add(1'b1, ADDR_TAP_A, tap_a_word(case_taps[1]));
+        op_add(1'b1, ADDR_TAP_B, tap_b_word(case_taps[1]));
+        for (int i = 0; i < 280; i++) op_add(1'b0, ADDR_STATUS, 32'h0);
+        ahb_run();
+        model_take_writes();
+        check_status_poll(2, 1'b1, "reload after an update in transfer at the core reset");
+      end
+    join
+    wait_settled(status);
+    if (status != STATUS_AFTER_RELOAD)
+      fail($sformatf("STATUS 0x%08h after an update in transfer at the core reset", status));
+    check_all_registers("after an update in transfer at the core reset");
+    queue_short_stream(1);
+    wait_all_outputs();
+
+    // UPDATE written in the core reset before new taps: merged with the reload, which carries them
+    op_clear();
+    op_add(1'b1, ADDR_CTRL, 32'h1);
+    op_add(1'b1, ADDR_TAP_A, tap_a_word(case_taps[0]));
+    op_add(1'b1, ADDR_TAP_B, tap_b_word(case_taps[0]));
+    core_reset_with_list(6, 280);
+    check_status_poll(3, 1'b1, "reload after UPDATE written in the core reset");
+    wait_settled(status);
+    if (status != STATUS_AFTER_RELOAD)
+      fail($sformatf("STATUS 0x%08h after UPDATE written in the core reset, expected one merged reload", status));
+    check_all_registers("after UPDATE written in the core reset");
+    queue_short_stream(0);
+    wait_all_outputs();
   endtask
 
   task automatic run_both_resets();
@@ -1986,7 +2222,7 @@ module mlse_tb;
           in_flight_done[i] = op_done_time[i];
         end
 
-        // then a read offered during the resets, which completes after them
+        // then a read offered during the resets, which ends with ERROR
         wait (frst_n === 1'b0);
         ahb_abort = 1'b0;
         op_clear();
@@ -2020,9 +2256,7 @@ module mlse_tb;
         $display("INFO in-flight transfer %0d to 0x%02h: address phase accepted %0.3f ns, data phase ended %0.3f ns, resets fell %0.3f ns",
                  i, in_flight_address[i], in_flight_accept[i], in_flight_done[i], rst_fall_time);
     end
-    if (op_accept_time[0] <= frst_rise_time || op_accept_time[0] > frst_rise_time + 3.0 * FCLK_PERIOD)
-      fail($sformatf("read held in both resets accepted %0.3f ns after they ended", op_accept_time[0] - frst_rise_time));
-    check_read(ADDR_TAP_A, op_rdata[0], "read held in both resets");
+    if (!op_error[0]) fail("read in both resets ended OKAY");
     check_all_registers("after both resets");
     wait_status(32'h5, 32'h4, 2000.0, "READY after both resets", status);
     wait_settled(status);
@@ -2057,3 +2291,4 @@ module mlse_tb;
   end
 
 endmodule
+
