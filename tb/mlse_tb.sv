@@ -1061,6 +1061,11 @@ module mlse_tb;
     #(clk_period * (0.05 + 0.4 * pick(0, 99) / 100.0));
   endtask
 
+  // STATUS before a quiet core reset, which a mirror copy taken in the reset
+  // before CORE_RESET reads 1 must still match
+  logic [31:0] status_before_reset = '0;
+  bit status_before_valid = 1'b0;
+
   // back-to-back reads
   task automatic read_sweep(input int count, input string context_text);
     logic [7:0] last_generation;
@@ -1085,6 +1090,11 @@ module mlse_tb;
         if (core_in_reset && !op_rdata[i][0])
           fail($sformatf("%s: CORE_RESET reads 0 at %0.3f ns, more than three fclk cycles into the core reset",
                          context_text, op_accept_time[i]));
+        if (status_before_valid && rst_fall_time >= 0.0 && op_accept_time[i] > rst_fall_time &&
+            (rst_rise_time < rst_fall_time || op_accept_time[i] < rst_rise_time) && !op_rdata[i][0] &&
+            (op_rdata[i][2] != status_before_reset[2] || op_rdata[i][15:8] != status_before_reset[15:8]))
+          fail($sformatf("%s: STATUS 0x%08h in the core reset before CORE_RESET, 0x%08h before the reset",
+                         context_text, op_rdata[i], status_before_reset));
         if (op_rdata[i][0]) have_generation = 1'b0;
         if (!op_rdata[i][0] && op_rdata[i][2]) begin
           if (have_generation && op_rdata[i][15:8] != last_generation && op_rdata[i][15:8] != last_generation + 8'd1)
@@ -1597,11 +1607,24 @@ module mlse_tb;
   // falls in the last survivor reads of its traceback
   task automatic core_reset_quiet();
     logic [31:0] status;
+    // every sweep reset meets the core settled after its reload, with no update since
+    status_before_reset = STATUS_AFTER_RELOAD;
+    status_before_valid = 1'b1;
     @(negedge clk);
+    #(clk_period * pick(0, 45) / 100.0);
     restart_lists();
-    core_reset_fall();
-    #(RESET_LENGTH);
-    core_reset_rise();
+    fork
+      begin
+        core_reset_fall();
+        #(RESET_LENGTH);
+        core_reset_rise();
+      end
+      begin
+        #0.002;
+        read_sweep(12, "sweep reset");
+      end
+    join
+    status_before_valid = 1'b0;
     wait_status(32'h5, 32'h4, 2000.0, "READY after a sweep reset", status);
   endtask
 
