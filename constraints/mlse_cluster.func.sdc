@@ -91,13 +91,14 @@ set_false_path -hold -from [get_ports frst_n]
 # engine views give it no check; it is bounded like the port
 set_max_delay -ignore_clock_latency 1111 -to [get_pins */rst_n]
 
-# the core synchronizer clears feed_ready and the fabric one hreadyout through
-# its asynchronous set, so each reset reaches its output without a clock. OpenSTA
-# times a path through an asynchronous set only when told to. The
-# bound lets the output fall before the next edge of its clock
+# the core synchronizer clears feed_ready, and the fabric one starts the ERROR
+# response on hreadyout and hresp, through its asynchronous set, so each reset
+# reaches its output without a clock. OpenSTA times a path through an
+# asynchronous set only when told to. The bound lets the output change before
+# the next edge of its clock
 set ::sta_preset_clear_arcs_enabled 1
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n] -to [get_ports feed_ready]
-set_max_delay -ignore_clock_latency 2500 -from [get_ports frst_n] -to [get_ports hreadyout]
+set_max_delay -ignore_clock_latency 2500 -from [get_ports frst_n] -to [get_ports {hreadyout hresp}]
 
 # the update word and the status mirror cross by four-phase handshake through
 # two-flop synchronizers, so those paths are bounded to one clk period instead

@@ -70,8 +70,8 @@ and exceptions as numbers in ps and fF. The port delays keep the reference
 register that the final stage chose for the mean clock arrival. In ``func``
 the constraints leave ``scan_en`` free, as the final stage does, so the shift
 paths are timed at the functional clock too. The top's bounds from ``rst_n``
-to ``feed_ready`` and from ``frst_n`` to ``hreadyout`` run through the
-asynchronous set of a reset synchronizer. OpenSTA times them only with
+to ``feed_ready`` and from ``frst_n`` to ``hreadyout`` and ``hresp`` run
+through the asynchronous set of a reset synchronizer. OpenSTA times them only with
 ``sta_preset_clear_arcs_enabled`` set, which the top's SDC carries as a
 comment, and other timers need their own setting for such arcs.
 
@@ -250,7 +250,11 @@ Clocks
 
 The two clocks are asynchronous, and no phase relation between them is needed.
 Every crossing is a four-phase request and acknowledge handshake through
-two-flop synchronizers. The port budgets count from the mean clock arrival at
+two-flop synchronizers. Either clock may run slower than the table, with
+``clk`` at least 0.75 times ``fclk``, and either may stop in functional
+operation (cluster specification, Clocks and resets). With ``fclk`` stopped
+the datapath runs on, and with ``clk`` stopped the registers stay accessible
+and an update waits. The port budgets count from the mean clock arrival at
 the cluster's registers, which is the insertion delay of the cluster's tree
 from its clock port. The chip's clock must therefore reach the port early by
 that delay. The timing models carry it, and sign-off holds every port
@@ -365,8 +369,8 @@ synchronously inside the cluster, and each engine takes ``rst_n`` through its
 own synchronizer, so the engines leave reset within one cycle of the top.
 Either reset must be held low for at least 16 ``fclk`` cycles with both clocks
 running, 40 ns at 400 MHz and 160 ns at 100 MHz, which covers the two-stage
-synchronizers and one handshake round trip in the slower clock (interface
-specification, section Resets). The two may be asserted and released in
+synchronizers and one handshake round trip while ``clk`` runs at least 0.75
+times as fast as ``fclk`` (interface specification, section Resets). The two may be asserted and released in
 either order.
 
 At power-up both clocks are started, both resets are held low for the minimum
@@ -387,9 +391,9 @@ sign-off of run record 14 it rose 101 ``clk`` cycles (112.7 ns) after release.
      - the core reloads the fabric registers, and ``feed_ready`` rises within
        130 ``clk`` and 16 ``fclk`` cycles
    * - ``frst_n`` alone
-     - ``hreadyout`` low, registers at reset values, datapath running on its
-       last taps
-     - a transfer held on the bus completes in the first cycle
+     - ``hreadyout`` high, a transfer to the slave ends with ERROR and does
+       nothing, registers at reset values, datapath running on its last taps
+     - transfers complete with OKAY from the first cycle
    * - both
      - both of the above
      - the core waits for the fabric, then loads the registers' reset values
@@ -402,7 +406,9 @@ Programming
 
 After both resets the cluster runs on the registers' reset values (main tap 8
 on each lane, no post-cursor, no crosstalk, no deskew). After a core reset
-alone it reloads the values that the registers hold. Software sets the channel
+alone it reloads the values that the registers hold when the reload starts,
+after the release, so registers written during the reset are loaded, and an
+``UPDATE`` written during the reset merges with the reload. Software sets the channel
 as follows:
 
 1. Wait for ``STATUS.READY``.
@@ -411,8 +417,13 @@ as follows:
 4. Wait for ``STATUS.GENERATION`` to change, then read ``UPDATE_WINDOW``.
 
 New taps apply from the window named by ``UPDATE_WINDOW``. New deskew delays
-apply from the next stream, so the feed is best started, or a new stream begun
-with ``feed_start``, after step 4.
+apply from the first stream that starts after the core took the word, which
+``UPDATE_BUSY`` reading 0 shows, so the feed is best started, or a new stream
+begun with ``feed_start``, after that. Where several updates are requested
+back to back, they may merge, and software that must know that the last word
+is applied waits for ``UPDATE_BUSY`` to read 0 and then for ``APPLYING`` to
+read 0 in a read at least 20 ``fclk`` cycles later (interface specification,
+Updates).
 
 Block length and rate
 ---------------------

@@ -96,7 +96,8 @@ gated by the reset synchronizer of their domain.
      - out
      -
      - ``fclk``
-     - AHB-Lite subordinate outputs; ``hresp`` is always OKAY
+     - AHB-Lite subordinate outputs; ``hresp`` is ERROR only for a transfer
+       that meets a fabric reset
    * - ``scan_en``
      - in
      - 1
@@ -127,10 +128,12 @@ eight pairs, and the pairs leave in the order in which they were accepted.
 Register map
 ------------
 
-The slave decodes ``haddr[4:2]``. Byte and halfword writes change only the
-addressed bytes. Reads return the whole word. Unmapped addresses read 0 and
-ignore writes. Every transfer completes with OKAY and no wait state, except
-while the fabric is in reset.
+The slave decodes ``haddr[4:2]``. It is little endian: the byte at
+``haddr[1:0] = k`` is carried on ``hwdata[8k+7:8k]`` and ``hrdata[8k+7:8k]``.
+Byte and halfword writes change only the addressed bytes. Reads return the
+whole word. Unmapped addresses read 0 and ignore writes. Every transfer
+completes with OKAY and no wait state, except one whose data phase meets a
+fabric reset, which ends with ERROR.
 
 .. list-table::
    :header-rows: 1
@@ -188,9 +191,15 @@ Bits not listed read 0 and ignore writes.
      - the core domain is in reset, synchronized into ``fclk``
    * - ``UPDATE_BUSY``
      - an update, or the reload that follows a core reset, has been requested
-       and its word is not yet taken by the core
+       and its word is not yet taken by the core. A read whose address phase
+       is the data phase of the ``CTRL`` write already returns 1
    * - ``READY``
-     - mirrored: the core has its taps and accepts beats
+     - mirrored: the core has its taps. It is 1 from the end of the reload
+       after a core reset until the next core reset, whatever ``feed_ready``
+       does, except while the mirror is refreshed after a fabric reset. It can
+       read 1 up to four ``clk`` cycles before ``feed_ready`` first rises,
+       because ``feed_ready`` waits for the core to see that the fabric has
+       taken ``READY``
    * - ``APPLYING``
      - mirrored: the core holds a word that waits for windows of the older
        generation to drain or for the tables to be built
@@ -206,13 +215,24 @@ Updates
 
 Writing ``UPDATE`` sends ``TAP_A``, ``TAP_B`` and ``DESKEW`` to the core as one
 word. The transfer takes the values that the registers hold when it starts. It
-starts in the cycle after the ``CTRL`` write when no transfer is in progress,
-otherwise when the transfer in progress ends. An ``UPDATE`` write while
+starts in the cycle after the ``CTRL`` write when no transfer is in progress
+and ``CORE_RESET`` is 0, otherwise when the transfer in progress ends or the
+core reset is over. An ``UPDATE`` write while
 ``UPDATE_BUSY`` is 1 either merges with the pending update or requests one more,
 so the last values written are always sent. The core applies words
 in the order taken, as described in the cluster specification. Software that
 needs to know which windows used a word waits for ``GENERATION`` to change and
 reads ``UPDATE_WINDOW``.
+
+Because requests may merge, software can't count changes of ``GENERATION``
+to learn that its last word is applied. Once ``UPDATE_BUSY`` reads 0, every
+word requested has been taken. The mirror is refreshed by a four-phase round
+trip of three edges per phase in each clock, 6 ``fclk`` and 6 ``clk`` edges,
+and a copy reaches ``STATUS`` up to four ``fclk`` edges after it is made. With
+``clk`` at least 0.75 times ``fclk`` (Clocks) that is at most 18 ``fclk``
+cycles, so a ``STATUS`` read whose address phase ends 20 or more ``fclk``
+cycles after the read that returned ``UPDATE_BUSY`` 0 shows ``APPLYING`` 0 only
+once the last word is applied.
 
 Requests that meet
 ------------------
@@ -239,6 +259,11 @@ Requests that meet
    * - decision memory traceback write against collector read
      - the write is done first and the read one cycle later; words still
        return in order
+   * - an ``UPDATE`` pending when a core reset begins, or written during it
+     - merged with the reload that follows the release, which carries the
+       registers as they stand when its transfer starts; ``GENERATION`` reads
+       1 after it. A transfer in flight when the reset begins is withdrawn,
+       and its update stays pending unless the core had taken its word
    * - a status read during a core reset
      - completes with no wait state; ``CORE_RESET`` reads 1 and the mirrored
        fields 0
@@ -249,9 +274,11 @@ Resets
 ------
 
 Each reset must be held low for at least 16 ``fclk`` cycles (40 ns) with both
-clocks running. That covers the two-stage reset synchronizers and one
-four-phase handshake round trip in the slower clock, so a request or
-acknowledge in flight has settled before the reset ends.
+clocks running. That covers two ``fclk`` edges of the reset synchronizer and
+one four-phase handshake round trip, three edges per phase in each clock, or
+6 ``clk`` and 6 ``fclk`` edges, so a request or acknowledge in flight has
+settled before the reset ends. This holds while ``clk`` runs at least 0.75
+times as fast as ``fclk`` (Clocks).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -260,8 +287,12 @@ Core reset alone
 the first edge of the reset. From the next ``clk`` edge on, every core register
 is cleared: beats, windows and decisions in flight are discarded, a captured
 but unapplied word is dropped, and ``dec_valid`` is low. The fabric registers
-keep their values, AHB transfers continue with no wait state, and
-``CORE_RESET`` reads 1 within three ``fclk`` cycles.
+keep their values and AHB transfers continue with no wait state. The slave
+samples ``STATUS`` at the end of a read's address phase, and ``CORE_RESET``
+reads 1 in every read whose address phase ends at the third ``fclk`` edge
+after ``rst_n`` falls or later, or at the fourth when ``rst_n`` falls close to
+an edge. While ``CORE_RESET`` is 1, no update transfer starts, and one in
+flight is withdrawn.
 
 After release, the core requests a reload. The fabric sends ``TAP_A``,
 ``TAP_B`` and ``DESKEW`` as an update, the engines build table 0, and
@@ -272,12 +303,25 @@ After release, the core requests a reload. The fabric sends ``TAP_A``,
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-``hreadyout`` falls asynchronously with ``frst_n`` and stays low until the
-reset ends, so no transfer completes in reset. The registers return to their
-reset values. A transfer whose address phase was held on the bus through the
-reset is taken in the first cycle after the reset ends and completes in the
-next. A write whose data phase the
-reset cut may or may not have taken effect before the reset values were set.
+``hreadyout`` stays high in reset, as AHB-Lite asks of every subordinate, and
+the slave never inserts a wait state. A transfer whose data phase meets the
+reset ends with a two-cycle ERROR response and is not carried out. That covers
+a data phase that the reset cuts, and an address phase that the bus completes
+in reset, for example when another subordinate's data phase ends. The
+registers return to their reset values. The reset ends at the second ``fclk``
+edge after ``frst_n`` rises, or the third when it rises close to an edge, and
+a transfer whose data phase begins at that edge or later completes with OKAY,
+so an access in the first cycle after the reset works. An interconnect may rely on
+``hreadyout`` being low only in the first cycle of an ERROR response, and on
+ERROR only for transfers that meet a fabric reset.
+
+``STATUS`` and ``UPDATE_WINDOW`` read 0 after the reset, ``CORE_RESET``
+included, until the core-in-reset flag and the mirror are refreshed. A read
+whose address phase ends at the fifth ``fclk`` edge after ``frst_n`` rises or
+later returns the current flag, and one that ends at the sixth or later the
+current mirror, one edge later each when ``frst_n`` rises close to an edge.
+Until then ``GENERATION`` and ``READY`` read 0, and ``CORE_RESET`` reads 0
+even while ``rst_n`` is low.
 
 The datapath is not affected. An update in transfer is cleared on the fabric
 side only: the core either took the word before the reset, and applies it, or

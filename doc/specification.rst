@@ -260,7 +260,9 @@ follows:
    ``UPDATE_WINDOW``.
 
 No window mixes two tap sets, and two slots 256 cycles apart can use different
-sets. The deskew delays of the same word apply from the next stream on.
+sets. The deskew delays of a word apply to every stream whose first beat is
+accepted after the core took the word (step 1), even where its windows still
+use the older table.
 
 Rates and latency
 -----------------
@@ -295,7 +297,8 @@ of deskew. At or below the rated load this is about 850 cycles, against the
 limit of 1,200.
 
 When the feed is slow, the window's last beat arrives 31 beat gaps after the
-pair's beat. A gap of up to 24 cycles is allowed before a flush, which gives
+pair's beat. Beats up to 24 cycles apart, with 23 cycles of ``feed_valid`` low between
+them, stay in one stream, which gives
 744 cycles, and about 340 cycles follow the last beat, for about 1,090 in all.
 This is why the flush time is 24 cycles. An offered load above 0.75 N pairs per
 cycle is contention, under which a window can wait up to 512 cycles for its
@@ -309,12 +312,24 @@ Clocks and resets
 to ``clk``. Tap and deskew settings cross from ``fclk`` to ``clk`` as one word
 with a four-phase request and acknowledge handshake through two-flop
 synchronizers. The held word has no reset and is loaded only when a transfer
-starts, which is only while request and acknowledge are both low, so a fabric
-reset during a transfer clears only the request. Core status crosses the other way in the same manner, and a
-synchronized core-in-reset flag is readable, so no AHB transfer waits on the
-core domain.
+starts, which is only while request and acknowledge are both low and the core
+is out of reset, so a fabric reset during a transfer clears only the request.
+Core status crosses the other way in the same manner, and a synchronized
+core-in-reset flag is readable, so no AHB transfer waits on the core domain.
 
-Every register uses a synchronous reset from its domain's reset synchronizer.
+Both clocks may run at any frequency up to these, in any ratio with ``clk`` at
+least 0.75 times ``fclk``, which the reset length and the status mirror's age
+assume (interface specification, Resets and Updates). ``shift`` mode runs both
+at 100 MHz. In functional operation either clock may stop. With ``fclk``
+stopped after ``feed_ready`` has risen, the datapath runs on with the taps and
+delays it holds. With ``clk`` stopped, AHB transfers still complete with no
+wait state, the mirrored fields keep their last copy, and a requested update
+waits with ``UPDATE_BUSY`` at 1 until ``clk`` runs again. A reset needs both
+clocks running.
+
+Every register uses a synchronous reset from its domain's reset synchronizer,
+except the crossing words above and the slave's address-phase and
+ERROR-response flops, which sample the bus in every cycle, reset included.
 The synchronizers assert asynchronously and release synchronously, and they are
 the only flops without scan. Each engine has its own synchronizer on its
 ``rst_n`` pin, driven from the ``rst_n`` port, so the engines leave reset
