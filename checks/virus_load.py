@@ -16,6 +16,7 @@ PORTS = {"fakeram_256x64": [("ce_in", "read or write"), ("we_in", "write")],
          "fakeram7_256x32": [("ce_in", "read or write"), ("we_in", "write")],
          "fakeregfile_128x64": [("wen_in", "write port"), ("ren_in", "read port")]}
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+WINDOW = re.compile(r"activity is counted from (\S+) to (\S+) ns of the run's (\S+)")
 
 
 def report(run):
@@ -31,6 +32,15 @@ def figure(data, name, run):
         return float(data["figures"][name])
     except (KeyError, TypeError, ValueError):
         raise Unusable(f"{run}/report.json has no figure {name}") from None
+
+
+def counted(run):
+    """(from, to, length of the run) in ns over which the power check counted activity, or None for the whole run."""
+    notes = report(run).get("checks", {}).get("power", {}).get("notes", [])
+    for note in notes:
+        if match := WINDOW.search(note):
+            return tuple(float(value) for value in match.groups())
+    return None
 
 
 def activities(run, wanted):
@@ -76,10 +86,14 @@ def case_words(folder):
     steps = len(lane_a) - 1
     flips = sum(1 for lane in (lane_a, lane_b) for one, two in zip(lane, lane[1:]) if {one, two} == {-32, 31})
     repeated = sum(1 for one, two in zip(beats, beats[1:]) if one.lane_a == two.lane_a and one.lane_b == two.lane_b)
+    # a 6-bit sample and its bitwise inverse add up to -1
+    inverted = sum(1 for one, two in zip(beats, beats[1:])
+                   if all(x + y == -1 for x, y in zip(one.lane_a + one.lane_b, two.lane_a + two.lane_b)))
     return [f"case {folder}: {len(beats)} beats, {len(lane_a)} pairs, {config[1]} tap set, deskew {config[2]} and {config[3]}",
-            f"samples: lane a {', '.join(map(str, lane_a[:4]))} ..., lane b {', '.join(map(str, lane_b[:4]))} ...; "
+            f"samples: lane a {', '.join(map(str, lane_a[:10]))} ..., lane b {', '.join(map(str, lane_b[:10]))} ...; "
             f"{100 * flips / (2 * steps):.1f}% of steps swing from one extreme to the other",
-            f"beats: {repeated} of {len(beats) - 1} repeat the word before them, so the feed pins hold still between beats"]
+            f"beats: {inverted} of {len(beats) - 1} invert every sample bit of the word before them, "
+            f"{repeated} repeat it"]
 
 
 def main():
@@ -119,16 +133,23 @@ def describe(arguments):
         lines.append(f"{level}: {total}; annotated pins {run_text(run, 'power', 'annotated')}")
     if len(set(runs.values())) != 1:
         raise Unusable(f"the levels ran different workloads: {runs}")
+    windows = {level: counted(run) for level, run in (("mlse_engine", arguments.engine), ("mlse_cluster", arguments.cluster))}
+    if len(set(windows.values())) != 1:
+        raise Unusable(f"the levels counted activity over different spans: {windows}")
+    window = windows["mlse_cluster"]
     workload_ns = figure(cluster, "workload_ns", arguments.cluster)
     period = figure(cluster, "period_clk_ns", arguments.cluster)
-    lines.append(f"bench run {runs['mlse_cluster']}: {workload_ns:.1f} ns, {workload_ns / period:.0f} cycles of clk at "
-                 f"{period:g} ns, activity over the whole run")
+    span = f"from {window[0]:g} to {window[1]:g} ns of the run's {window[2]:g}" if window else "over the whole run"
+    lines.append(f"bench run {runs['mlse_cluster']}: activity counted {span}, {workload_ns:.1f} ns or "
+                 f"{workload_ns / period:.0f} cycles of clk at {period:g} ns")
     lines += case_words(arguments.case)
     feed = activities(arguments.cluster, lambda pin: re.fullmatch(r"feed_lane_[ab]\[\d+\]", pin) is not None)
     if not feed:
         raise Unusable("the cluster's activity file has no feed_lane pin")
-    most = max(rate for rate, _ in feed.values()) * workload_ns * 1e-9
-    lines.append(f"feed_lane pins in the cluster's activity: each toggles at most {most:.0f} times in the run")
+    toggles = [rate * workload_ns * 1e-9 for rate, _ in feed.values()]
+    cycles = workload_ns / period
+    lines.append(f"feed_lane pins in the cluster's activity: each toggles {min(toggles):.0f} to {max(toggles):.0f} times, "
+                 f"{min(toggles) / cycles:.3f} to {max(toggles) / cycles:.3f} times a cycle")
     lines.append("")
 
     # SRAM enables
@@ -142,7 +163,7 @@ def describe(arguments):
     missing = sorted(set(pins) - set(found))
     if missing:
         raise Unusable(f"the engine's activity file has no {missing[0]}")
-    lines.append("SRAM enables in the engine's activity, share of the run with the enable high")
+    lines.append("SRAM enables in the engine's activity, share of the counted time with the enable high")
     rule = "{:<36} {:<20} {:<8} {:<14} {:>7}"
     lines.append(rule.format("macro", "master", "pin", "access", "share"))
     accesses = 0.0

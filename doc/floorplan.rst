@@ -506,8 +506,9 @@ project script adds, for each engine instance, the largest top drop over that
 engine's supply pins to the engine's drop at each of its clock buffers, and
 checks the sum. Clock buffers of the top see the top drop alone.
 
-The virus load is the testbench's workload. Every engine keeps both slots busy,
-the samples toggle between extremes on each step, and each SRAM counts as
+The virus load is the steady state of the testbench's workload. Every engine
+keeps both slots busy, the samples swing between the extremes, every beat
+inverts every sample bit of the beat before it, and each SRAM counts as
 accessed on each cycle. The SRAMs add 4 x 2.0 + 3 x 1.0 = 11 mW per engine,
 66 mW for the cluster, to the power of the logic.
 
@@ -548,188 +549,185 @@ Virus load as run
 ~~~~~~~~~~~~~~~~~
 
 Sign-off's power check plays the testbench on each level's final netlist and
-takes the activity of the run ``test=workload``, which it chooses by that name
-because the configuration names no power run. The run plays the case
-``workload``, one stream of 2,640 beats (21,120 pairs) with one tap set and no
-deskew, fed as fast as ``feed_ready`` allows. Lane a carries -32, 31, -32, ...
-and lane b 31, -32, 31, ..., so both samples swing between the extremes on
-every step. Every beat carries the same word, so the feed pins hold still and
-the swing begins where an engine selects the sample of each step. The activity
-is counted over the whole run, 7,256.5 ns or 6,531 cycles, with power-up, fill
-and drain.
+takes the activity of the run ``test=workload``, which both sign-off
+configurations name as the power run. The run plays the case ``workload``, one
+stream of 2,640 beats (21,120 pairs) with one tap set and no deskew, fed as
+fast as ``feed_ready`` allows. Within a beat lane a carries -32, 31, -32, ...
+and lane b 31, -32, 31, .... The two values are bitwise inverses in 6 bits,
+and each beat is the inverse of the one before, so every feed bit toggles at
+every accepted beat, and so does every bit of the words that the window
+buffers store and the slots fetch. Both samples swing between the extremes on seven steps
+of every eight and repeat at the first step of each beat, because a swing on
+every step would make every beat the same word.
 
-.. list-table:: SRAM enables in the engine's activity, share of the run, from ``make virus-load`` on the sign-off runs of run record 20
+The activity is counted over the steady state alone, without power-up, the
+filling of the window buffers and the drain. The window is the whole rounds of
+2N windows over which the run measures its throughput (verification
+document, section Figures). The run prints the edges that accepted
+the first and the last beat of these rounds as ``FIGURE steady_from_ns`` and
+``FIGURE steady_to_ns``, and both configurations give these names as
+``power.from_ns`` and ``power.to_ns``, so the window is taken from the same
+netlist run whose activity is counted. A round takes exactly 512 cycles when no
+slot stands idle, and the run fails if any round of the window takes another
+count.
+
+.. list-table:: Workload run at N = 6 and 1.111 ns
+   :header-rows: 1
+
+   * - span
+     - beats
+     - time (ns)
+     - cycles
+   * - whole run
+     - 0 to 2,640
+     - 0 to 7,256.5
+     - 6,531
+   * - counted window, five rounds
+     - 1,032 to 2,472
+     - 1,867.035 to 4,711.195
+     - 2,560
+
+In each round the feed accepts 288 beats in 512 cycles, one on each cycle for
+about 290 cycles and then none until the window buffers free, so every feed
+bit toggles on 56% of the cycles of the window.
+
+.. list-table:: SRAM enables in the engine's activity, share of the window, from ``make virus-load`` on the sign-off runs of run record 21
    :header-rows: 1
 
    * - macros
      - enable
      - share
-   * - survivor memories 0, 1 and 3
+   * - survivor memories
      - ``ce_in``, of which writes (``we_in``)
-     - 36.7%, 19.6%
-   * - survivor memory 2
-     - ``ce_in``, of which writes
-     - 29.3%, 15.7%
+     - TBD(run 21)
    * - decision memory
      - ``ce_in``, of which writes
-     - 14.0%, 7.0%
+     - TBD(run 21)
    * - window buffers, each
      - ``ren_in`` and ``wen_in``
-     - 9.3% and 9.3%
+     - TBD(run 21)
 
-Averaged over the run, an engine makes 1.91 SRAM accesses per cycle, 21% of
-the 9 that its seven macros can make with two ports on each window buffer.
-Sign-off nonetheless counts every SRAM as accessed on every cycle. The
-engine's limits add 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each
-smaller macro, 11.0 mW an engine, to the power that the platform's Liberty
-gives the SRAM clock pins on every edge. Sign-off annotated the activity of
-100% of the pins of each level, 217,299 in the engine and 86,079 at the top,
-against its minimum of 95%.
+Sign-off counts every SRAM as accessed on every cycle, whatever its enables
+show. The engine's limits add 2.0 mW for each ``fakeram_256x64`` and 1.0 mW
+for each smaller macro, 11.0 mW an engine, to the power that the platform's
+Liberty gives the SRAM clock pins on every edge.
 
-.. list-table:: Power at the virus load, TT, from ``make virus-load`` on the sign-off runs of run record 20
+.. list-table:: Power at the virus load, TT, from ``make virus-load`` on the sign-off runs of run record 21
    :header-rows: 1
 
    * - level
      - power
      - parts
    * - ``mlse_engine``
-     - 55.61 mW
-     - cells 21.86 mW, SRAM clock pins 22.75 mW, SRAM accesses 11.00 mW
+     - TBD(run 21)
+     - cells, SRAM clock pins and SRAM accesses TBD(run 21)
    * - ``mlse_cluster``
-     - 339.07 mW
-     - six engines 333.67 mW, the top's own cells 5.40 mW
+     - TBD(run 21)
+     - six engines and the top's own cells TBD(run 21)
 
 ``make virus-load`` reads these figures again from the sign-off runs of
-whatever build is present: the run, its power and the annotated pins from
-each level's report, the enable shares from the engine's activity file, the
-SRAM clock-pin power from the engine's power list for each instance, the SRAM
-accesses from the engine's limits, and the samples from the test case.
+whatever build is present: the run, the window over which each level counted
+its activity, its power and the annotated pins from each level's report, the
+toggles of the feed pins from the cluster's activity file, the enable shares
+from the engine's activity file, the SRAM clock-pin power from the engine's
+power list for each instance, the SRAM accesses from the engine's limits, and
+the samples from the test case.
 
 Sign-off drop
 ~~~~~~~~~~~~~
 
-The maps show each level's static drop on VDD and rise on VSS at the virus
-load, from the sign-off runs of run record 20 at TT (0.7 V). A cell takes the
-largest figure of its supply pins. A macro, or an engine at the top, takes the
-figure of its supply-pin node over its whole outline, because the analysis
-feeds a hardened block there. The square marks the worst point. ``make
-ir-maps`` draws the maps with a summary for each level, and ``make
+The maps show each level's static drop on VDD and rise on VSS at TT (0.7 V). A
+cell takes the largest figure of its supply pins. A macro, or an engine at the
+top, takes the figure of its supply-pin node over its whole outline, because
+the analysis feeds a hardened block there. The square marks the worst point.
+``make ir-maps`` draws the maps with a summary for each level, and ``make
 doc-figures`` copies them here.
 
-.. list-table:: Worst static drop at the virus load, from ``make ir-maps`` on the sign-off runs of run record 20
+.. list-table:: Worst static drop at the virus load, from ``make ir-maps`` on the sign-off runs of run record 21
    :header-rows: 1
 
    * - level
      - rail
      - worst
-     - at (um)
-     - where
+     - limit
      - worst at a standard cell
    * - engine
      - VDD
-     - 4.00 mV (0.571%)
-     - (118.39, 19.10)
-     - supply pin of the lane b window buffer
-     - 3.30 mV at (19.17, 122.85), 1.0 um from survivor memory 1
+     - TBD(run 21)
+     - 0.6%
+     - TBD(run 21)
    * - engine
      - VSS
-     - 4.13 mV (0.590%)
-     - (118.39, 18.72)
-     - supply pin of the lane b window buffer
-     - 3.43 mV at (106.03, 122.58), the SRAM clock buffer ``clkbuf_macro_4``
-       beside survivor memory 3
+     - TBD(run 21)
+     - 0.6%
+     - TBD(run 21)
    * - top
      - VDD
-     - 6.32 mV (0.903%)
-     - (74.03, 314.73)
-     - supply pins of ``g_engine[0]``
-     - 3.45 mV at (10.23, 238.41), in the west margin beside the dealer, at
-       the clock repair buffer ``wire4266`` (``BUFx12f``)
+     - TBD(run 21)
+     - 1.8%
+     - TBD(run 21)
    * - top
      - VSS
-     - 7.25 mV (1.035%)
-     - (208.82, 316.73)
-     - supply pins of ``g_engine[1]``
-     - 4.19 mV at (209.20, 204.66), the clock buffer ``clkbuf_0_clk_regs`` in
-       the middle of the spine, beside cells of the collector
+     - TBD(run 21)
+     - 1.8%
+     - TBD(run 21)
 
 .. figure:: figures/mlse_engine_ir_vdd.png
 
-   Engine, VDD drop at the virus load, from the sign-off run of the final build.
+   Engine, VDD drop with the activity of the whole workload run, from the sign-off run of run record 20.
 
 .. figure:: figures/mlse_engine_ir_vss.png
 
-   Engine, VSS rise at the virus load, from the sign-off run of the final build.
+   Engine, VSS rise with the activity of the whole workload run, from the sign-off run of run record 20.
 
 .. figure:: figures/mlse_cluster_ir_vdd.png
 
-   Top, VDD drop at the virus load, from the sign-off run of run record 20.
+   Top, VDD drop with the activity of the whole workload run, from the sign-off run of run record 20.
 
 .. figure:: figures/mlse_cluster_ir_vss.png
 
-   Top, VSS rise at the virus load, from the sign-off run of run record 20.
+   Top, VSS rise with the activity of the whole workload run, from the sign-off run of run record 20.
 
 ``make check-clock-ir`` adds the top's drop at each engine's supply pins to the
 engine's drop at each of its clock buffers and lists the worst clock buffers of
 both levels. The leaf buffers that feed the SRAM clock pins stand within 1 um
 of the survivor macros' pin sides and carry the engine's largest clock-buffer
 drop, and on the engines farthest from the bumps of each rail they give the
-largest sum. The engine's share there, 0.47% and 0.49%, is above its design
-target of 0.4%, and the top's, 0.90% and 1.04%, below its 1.2%, so the sum
-meets 1.6% with 0.07% to spare on VSS.
+largest sum.
 
-.. list-table:: Worst clock buffers over both levels at the virus load, from ``make check-clock-ir`` on the sign-off runs of run record 20
+.. list-table:: Worst clock buffers over both levels at the virus load, from ``make check-clock-ir`` on the sign-off runs of run record 21
    :header-rows: 1
 
    * - rail
      - instance
-     - master
-     - at (um)
      - engine
      - top
      - sum
+     - limit
    * - VDD
-     - ``g_engine[0].u_engine/clkbuf_macro_2``
-     - ``BUFx4_ASAP7_75t_L``
-     - (30.70, 338.44)
-     - 3.30 mV
-     - 6.32 mV
-     - 9.62 mV (1.37%)
-   * - VDD
-     - ``g_engine[2].u_engine/clkbuf_macro_2``
-     - ``BUFx4_ASAP7_75t_L``
-     - (300.27, 338.44)
-     - 3.30 mV
-     - 6.31 mV
-     - 9.61 mV (1.37%)
-   * - VDD
-     - ``wire4266``, the top's worst
-     - ``BUFx12f_ASAP7_75t_L``
-     - (10.10, 238.27)
+     - TBD(run 21)
+     - TBD(run 21)
+     - TBD(run 21)
+     - TBD(run 21)
+     - 1.6%
+   * - VDD, the top's worst
+     - TBD(run 21)
      -
-     - 3.45 mV
-     - 3.45 mV (0.49%)
+     - TBD(run 21)
+     - TBD(run 21)
+     - 1.6%
    * - VSS
-     - ``g_engine[1].u_engine/clkbuf_macro_4``
-     - ``BUFx4_ASAP7_75t_L``
-     - (252.48, 338.44)
-     - 3.43 mV
-     - 7.25 mV
-     - 10.68 mV (1.53%)
-   * - VSS
-     - ``g_engine[4].u_engine/clkbuf_macro_4``
-     - ``BUFx4_ASAP7_75t_L``
-     - (252.48, 81.13)
-     - 3.43 mV
-     - 6.94 mV
-     - 10.37 mV (1.48%)
-   * - VSS
-     - ``clkbuf_regs_0_clk``, the top's worst
-     - ``BUFx6f_ASAP7_75t_L``
-     - (209.09, 204.80)
+     - TBD(run 21)
+     - TBD(run 21)
+     - TBD(run 21)
+     - TBD(run 21)
+     - 1.6%
+   * - VSS, the top's worst
+     - TBD(run 21)
      -
-     - 4.19 mV
-     - 4.19 mV (0.60%)
+     - TBD(run 21)
+     - TBD(run 21)
+     - 1.6%
 
 Clocks
 ------

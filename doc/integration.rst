@@ -1874,12 +1874,13 @@ and 64 VSS bumps.
 Virus power
 ~~~~~~~~~~~
 
-The virus load is the testbench's workload run, which sign-off's power check
-plays on the final netlists. In it every engine keeps both slots busy, both
-lanes swing between -32 and 31 on every step, and every SRAM is counted as
-accessed on every cycle. The physical plan, section Power, describes the run in full.
-The power is that of TT at 0.7 V, from the sign-off run of the current build
-(``make virus-load``). VDD and VSS carry the same current.
+The virus load is the steady state of the testbench's workload run, which
+sign-off's power check plays on the final netlists. In it every engine keeps
+both slots busy, both lanes swing between -32 and 31, every beat inverts every
+sample bit of the one before, and every SRAM is counted as accessed on every
+cycle. The physical plan, section Power, describes the run and its window in
+full. The power is that of TT at 0.7 V, from the sign-off run of the current
+build (``make virus-load``). VDD and VSS carry the same current.
 
 .. list-table::
    :header-rows: 1
@@ -1890,40 +1891,41 @@ The power is that of TT at 0.7 V, from the sign-off run of the current build
      - current at 1.25 times the virus load
      - worst static drop, top and engine
    * - VDD
-     - 339.05 mW
-     - 484.4 mA
-     - 605.4 mA
-     - 0.903% and 0.571%
+     - TBD(run 21)
+     - TBD(run 21)
+     - TBD(run 21)
+     - TBD(run 21)
    * - VSS
-     - 339.05 mW
-     - 484.4 mA
-     - 605.4 mA
-     - 1.035% and 0.590%
+     - TBD(run 21)
+     - TBD(run 21)
+     - TBD(run 21)
+     - TBD(run 21)
 
-The six engines draw 333.7 mW, 55.6 mW each with 33.8 mW of it counted for
-the SRAMs, and the top's own cells 5.4 mW. On average a VDD bump carries
-6.0 mA and a VSS bump 7.6 mA in the current build. The largest drop at a clock
-buffer, summed over both levels, is 1.37% on VDD and 1.53% on VSS against 1.6%
-(``make check-clock-ir``).
+The six engines draw TBD(run 21) and the top's own cells TBD(run 21). On
+average a VDD bump carries TBD(run 21) and a VSS bump TBD(run 21). The largest
+drop at a clock buffer, summed over both levels, is TBD(run 21) on VDD and
+TBD(run 21) on VSS against 1.6% (``make check-clock-ir``).
 
 IR maps
 ~~~~~~~
 
-The maps give the top's static drop on VDD and rise on VSS at the virus load,
-from the sign-off run of the current build (``make ir-maps``). An engine takes
+The maps give the top's static drop on VDD and rise on VSS, from a sign-off run
+(``make ir-maps``). An engine takes
 the figure of its supply-pin node over its whole outline, since the analysis
 feeds a hardened block there, and the square marks the worst point. The
 engine's own maps are in the physical plan, section Power.
 
 .. figure:: figures/mlse_cluster_ir_vdd.png
 
-   VDD drop of the top at the virus load, from the sign-off run of the current
-   build: worst 6.32 mV (0.90%) at the supply pins of ``g_engine[0]``.
+   VDD drop of the top with the activity of the whole workload run, from the
+   sign-off run of run record 20: worst 6.32 mV (0.90%) at the supply pins of
+   ``g_engine[0]``.
 
 .. figure:: figures/mlse_cluster_ir_vss.png
 
-   VSS rise of the top at the virus load, from the sign-off run of the current
-   build: worst 7.25 mV (1.04%) at the supply pins of ``g_engine[1]``.
+   VSS rise of the top with the activity of the whole workload run, from the
+   sign-off run of run record 20: worst 7.25 mV (1.04%) at the supply pins of
+   ``g_engine[1]``.
 
 Open items
 ----------
@@ -1940,13 +1942,12 @@ that the integrator should know.
      - state
    * - SRAM models
      - typical-only views, so SRAM timing and power are estimates
-   * - virus load at the top
-     - every beat of the workload carries the same word, so the feed pins
-       hold still and the top's own 5.4 mW is likely below its power on
-       channel data
+   * - virus load
+     - power, static drop and the clock-buffer sum at the steady-state virus
+       load with a toggling feed are TBD(run 21)
    * - clock buffers beside the SRAMs
-     - the engine's share of the clock-buffer drop is 0.47% and 0.49%
-       against its design target of 0.4%, and up to 58 ``BUFx6f`` of the top
+     - the engine's share of the clock-buffer drop is TBD(run 21) against its
+       design target of 0.4%, and up to 58 ``BUFx6f`` of the top
        stand within 10 um of one engine's survivor memory (physical plan,
        section Clocks)
    * - ``scan_en``

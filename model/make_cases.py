@@ -46,8 +46,12 @@ def channel_stream(rng, taps, pairs, delay_a, delay_b, noisy=True, spread=0):
 
 
 def toggle_stream(pairs):
-    lane_a = [-32 if i % 2 == 0 else 31 for i in range(pairs)]
-    lane_b = [31 if i % 2 == 0 else -32 for i in range(pairs)]
+    # -32 and 31 are bitwise inverses, and the phase flips at every beat, so each beat inverts
+    # every feed bit of the one before. A swing on every step would make every beat the same
+    # word, so one step in eight repeats its sample instead
+    phases = [(i + i // mlse.BEAT_PAIRS) % 2 for i in range(pairs)]
+    lane_a = [-32 if phase == 0 else 31 for phase in phases]
+    lane_b = [31 if phase == 0 else -32 for phase in phases]
     return lane_a, lane_b
 
 

@@ -37,6 +37,14 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
+# the virus load keeps every engine on two windows, so power is counted over the steady
+# state that the workload run prints: whole rounds of 2N windows after the window buffers
+# fill and before the feed ends, in which the bench checks that no slot stands idle
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

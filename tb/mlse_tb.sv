@@ -1137,9 +1137,23 @@ module mlse_tb;
     int high;
     longint cycles;
     longint figure;
+    longint round;
+    longint last_cycle;
+    realtime last_edge;
+    realtime from_ns;
+    realtime to_ns;
     watchdog_ns = 20000.0;
     power_up();
     load_case("workload");
+
+    // the power run needs a feed that toggles
+    for (int r = 1; r < case_beats; r++) begin
+      if (case_in[r][95:0] !== ~case_in[r - 1][95:0]) begin
+        fail($sformatf("workload beat %0d does not invert every sample bit of beat %0d", r, r - 1));
+        break;
+      end
+    end
+
     program_and_update(0, generation);
     @(negedge clk);
     restart_lists();
@@ -1158,8 +1172,27 @@ module mlse_tb;
     end else begin
       cycles = accept_cycle[high] - accept_cycle[low];
       figure = (longint'(8000) * (high - low) + cycles / 2) / cycles;
-      $display("INFO steady state: beats %0d to %0d accepted in %0d cycles", low, high, cycles);
+
+      // a round gives each of the 2N slots one window of 256 steps at a step every other
+      // cycle, so it takes 512 cycles exactly when no slot stands idle
+      for (int first = low; first < high; first += period_beats) begin
+        round = accept_cycle[first + period_beats] - accept_cycle[first];
+        if (round != 512)
+          fail($sformatf("steady state: beats %0d to %0d accepted in %0d cycles, not 512", first,
+                         first + period_beats, round));
+      end
+
+      // the power window is the same rounds, from the edges that accepted beats low and high
+      @(negedge clk);
+      last_edge = clk_edge_time;
+      last_cycle = cycle - 1;
+      from_ns = last_edge - (last_cycle - accept_cycle[low]) * (clk_high + clk_low);
+      to_ns = last_edge - (last_cycle - accept_cycle[high]) * (clk_high + clk_low);
+      $display("INFO steady state: beats %0d to %0d accepted in %0d cycles, from %0.3f to %0.3f ns", low, high,
+               cycles, from_ns, to_ns);
       $display("FIGURE pairs_per_kcycle %0d", figure);
+      $display("FIGURE steady_from_ns %0.3f", from_ns);
+      $display("FIGURE steady_to_ns %0.3f", to_ns);
     end
     finish_run();
   endtask

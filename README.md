@@ -64,6 +64,10 @@ Open:
 - clock drivers of x6 stand in groups of up to 58 within 10 um of an SRAM
   (physical plan, section Clocks); the engine's share of the clock-buffer
   drop is 0.47% and 0.49% against its own target of 0.4%
+- power, static IR and the clock-buffer sum at the virus load: both sign-off
+  configurations now count activity over the workload's steady state with a
+  feed that toggles at every beat, while the static IR figures above count the
+  whole run with a feed that holds still; figures TBD(run 21)
 - the limits in `doc/release_notes.rst`, section Known limits and listed
   misses, and in `doc/integration.rst`, section Open items
 
