@@ -77,7 +77,8 @@
       "+test=registers",
       "+test=fabric_reset",
       "+test=both_resets",
-      "+test=switches"
+      "+test=switches",
+      "+test=short_streams"
     ],
     "timescale": "1ns/1ps"
   },

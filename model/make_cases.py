@@ -191,6 +191,9 @@ def all_cases():
     # streams that fill four windows exactly, each joined to the next, so that at full load the
     # first words of a stream wait while the collector empties the end of the stream before it
     joins = [Stream(4 * 192 - 32, start=1) for _ in range(8)] + [Stream(352, start=1)]
+    # one-window streams, joined at full load and flushed after 25 idle cycles
+    short_joins = [Stream(160, start=1) for _ in range(48)]
+    short_flushes = [Stream(160, gap=25) for _ in range(48)]
     return noisy_cases + [
         Case("workload", 1, 0, 0, [mlse.Taps(10, 3, -2, 9, -3, 2)], single_stream(110 * 192), data="toggle"),
         Case("random", 2, 0, 0, [CHANNEL_TAPS], single_stream(40 * 192 - 64)),
@@ -204,6 +207,8 @@ def all_cases():
              channel_taps=mlse.RESET_TAPS),
         Case("joins", 10, 0, 0, [CHANNEL_TAPS], joins),
         Case("switches", 11, 0, 0, [CHANNEL_TAPS, tap_sets[2]], single_stream(128, start=1)),
+        Case("short_joins", 12, 0, 0, [CHANNEL_TAPS], short_joins),
+        Case("short_flushes", 13, 6, 0, [CHANNEL_TAPS], short_flushes),
     ]
 
 

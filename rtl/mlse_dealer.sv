@@ -8,7 +8,7 @@ module mlse_dealer #(
 
   // deskewed beats
   input  logic                   in_push,
-  input  logic [125:0]           in_data,
+  input  logic [126:0]           in_data,
   output logic [2:0]             in_count,
 
   // returns
@@ -51,11 +51,11 @@ module mlse_dealer #(
 
   // input fifo
   logic         head_valid;
-  logic [125:0] head;
+  logic [126:0] head;
   logic         head_pop;
 
   mlse_fifo #(
-    .WIDTH(126),
+    .WIDTH(127),
     .DEPTH(4)
   ) u_fifo (
     .clk       (clk),
@@ -69,11 +69,13 @@ module mlse_dealer #(
     .count     (in_count)
   );
 
+  logic        head_tail;
   logic        head_first;
   logic        head_last;
   logic [5:0]  head_delay_a;
   logic [5:0]  head_delay_b;
 
+  assign head_tail    = head[126];
   assign head_first   = head[125];
   assign head_last    = head[124];
   assign head_delay_b = head[123:118];
@@ -130,7 +132,7 @@ module mlse_dealer #(
         beat_go      = !open_request || can_open;
       end
       RUN: begin
-        open_request = slot_open[primary] && (slot_count[primary] == 5'd24);
+        open_request = slot_open[primary] && (slot_count[primary] == 5'd24) && !head_tail;
         beat_go      = head_valid && (!open_request || can_open);
         beat_real    = 1'b1;
       end

@@ -9,7 +9,7 @@ module mlse_deskew #(
   output logic         entry_pop,
   input  logic [2:0]   output_count,
   output logic         out_valid,
-  output logic [125:0] out_data
+  output logic [126:0] out_data
 );
 
   typedef enum logic [1:0] {
@@ -188,6 +188,7 @@ module mlse_deskew #(
   logic       s1_lead;
   logic       s1_first;
   logic       s1_last;
+  logic       s1_tail;
   logic [5:0] s1_delay_a;
   logic [5:0] s1_delay_b;
 
@@ -203,6 +204,7 @@ module mlse_deskew #(
     s1_lead    <= emit_lead;
     s1_first   <= first_pending;
     s1_last    <= emit_last;
+    s1_tail    <= shift_blank;
     s1_delay_a <= delay_a;
     s1_delay_b <= delay_b;
   end
@@ -227,6 +229,7 @@ module mlse_deskew #(
 
   logic        s2_first;
   logic        s2_last;
+  logic        s2_tail;
   logic [5:0]  s2_delay_a;
   logic [5:0]  s2_delay_b;
   logic [7:0]  s2_fine_a;
@@ -247,6 +250,7 @@ module mlse_deskew #(
   always_ff @(posedge clk) begin
     s2_first   <= s1_first;
     s2_last    <= s1_last;
+    s2_tail    <= s1_tail;
     s2_delay_a <= s1_delay_a;
     s2_delay_b <= s1_delay_b;
     s2_fine_a  <= 8'b1 << shift_a[2:0];
@@ -288,6 +292,7 @@ module mlse_deskew #(
   end
 
   assign out_valid = s2_valid;
-  assign out_data  = {s2_first, s2_last, s2_delay_b, s2_delay_a, blank_b, blank_a, lane_b, lane_a};
+  // the tail flag marks beats emitted after the stream's end, on which no window may open
+  assign out_data  = {s2_tail, s2_first, s2_last, s2_delay_b, s2_delay_a, blank_b, blank_a, lane_b, lane_a};
 
 endmodule
