@@ -116,7 +116,8 @@ class Case:
 
     def summary(self):
         streams = mlse.split_streams(self.beats)
-        windows = mlse.deal([len(stream) * mlse.BEAT_PAIRS for stream in streams])
+        windows = mlse.deal([len(stream) * mlse.BEAT_PAIRS for stream in streams], delay_a=self.delay_a,
+                            delay_b=self.delay_b)
         kept = sum(not window.cancelled for window in windows)
         text = "%-13s beats %5d  streams %2d  windows %3d  cancelled %d  output beats %5d" % (
             self.name, len(self.beats), len(streams), kept, len(windows) - kept, len(self.outputs[0]))

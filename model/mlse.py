@@ -160,12 +160,19 @@ def window_first_step(k):
     return DECIDED_STEPS * k - SETTLE_STEPS
 
 
-def windows_opened(length):
-    return window_count(length + SETTLE_STEPS)
+def lead_steps(delay_a, delay_b):
+    # the deskew leads with a blank beat for every 8 symbols that both lanes are late, up to three
+    return BEAT_PAIRS * min(3, min(delay_a, delay_b) // BEAT_PAIRS)
 
 
-def windows_cancelled(length):
-    return windows_opened(length) - window_count(length)
+def windows_opened(length, delay_a=0, delay_b=0):
+    # window k opens on the beat of its step 192k - 32 unless the deskew sent that beat after the
+    # stream's end, which it knows only past its lead beats
+    return window_count(length + lead_steps(delay_a, delay_b))
+
+
+def windows_cancelled(length, delay_a=0, delay_b=0):
+    return windows_opened(length, delay_a, delay_b) - window_count(length)
 
 
 def window_samples(steps, k):
@@ -245,13 +252,13 @@ class Window(NamedTuple):
     kept_number: int
 
 
-def deal(stream_lengths, engines=NUM_ENGINES, first_number=0, first_kept_number=0):
+def deal(stream_lengths, engines=NUM_ENGINES, first_number=0, first_kept_number=0, delay_a=0, delay_b=0):
     windows = []
     number = first_number
     kept_number = first_kept_number
     for stream, pairs in enumerate(stream_lengths):
         length = pairs + TAIL_STEPS
-        for k in range(windows_opened(length)):
+        for k in range(windows_opened(length, delay_a, delay_b)):
             cancelled = k >= window_count(length)
             windows.append(Window(stream, k, number, number % engines, number // engines % SLOTS,
                                   cancelled, None if cancelled else kept_number))
@@ -273,7 +280,7 @@ def generation_taps(updates):
 
 def run_case(beats, delay_a, delay_b, taps_of_window):
     streams = split_streams(beats)
-    windows = deal([len(stream) * BEAT_PAIRS for stream in streams])
+    windows = deal([len(stream) * BEAT_PAIRS for stream in streams], delay_a=delay_a, delay_b=delay_b)
     output = []
     output_windows = []
     for stream_index, stream in enumerate(streams):

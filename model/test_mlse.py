@@ -195,18 +195,27 @@ class WindowTest(unittest.TestCase):
 class StreamTest(unittest.TestCase):
 
     def test_window_counts_and_cancels(self):
-        expected = {8: (1, 0), 160: (1, 1), 168: (2, 0), 176: (2, 0), 184: (2, 0), 192: (2, 0), 200: (2, 0),
-                    320: (2, 0), 328: (2, 1), 352: (2, 1), 360: (3, 0)}
-        for pairs, (windows, cancelled) in expected.items():
+        counts = {8: 1, 136: 1, 144: 1, 152: 1, 160: 1, 168: 2, 192: 2, 320: 2, 328: 2, 336: 2, 344: 2, 352: 2,
+                  360: 3}
+        # the stream lengths that cancel a window for each count of lead beats
+        cancelling = {0: [], 1: [160, 352], 2: [152, 160, 344, 352], 3: [144, 152, 160, 336, 344, 352]}
+        delays = {0: [(0, 0), (6, 0), (32, 7)], 1: [(8, 8), (15, 32)], 2: [(16, 20), (32, 23)], 3: [(24, 32), (32, 32)]}
+        for pairs, windows in counts.items():
             length = pairs + 32
             self.assertEqual(mlse.window_count(length), windows, pairs)
-            self.assertEqual(mlse.windows_cancelled(length), cancelled, pairs)
+            for lead, pairs_cancelling in cancelling.items():
+                for delay_a, delay_b in delays[lead]:
+                    self.assertEqual(mlse.windows_cancelled(length, delay_a, delay_b), int(pairs in pairs_cancelling),
+                                     (pairs, delay_a, delay_b))
 
     def test_dealing_numbers_cancelled_windows(self):
-        windows = mlse.deal([160, 8, 200], engines=8)
+        windows = mlse.deal([160, 8, 200], engines=8, delay_a=8, delay_b=8)
         self.assertEqual([w.number for w in windows], [0, 1, 2, 3, 4])
         self.assertEqual([w.cancelled for w in windows], [False, True, False, False, False])
         self.assertEqual([w.kept_number for w in windows], [0, None, 1, 2, 3])
+        windows = mlse.deal([160, 8, 200], engines=8)
+        self.assertEqual([w.number for w in windows], [0, 1, 2, 3])
+        self.assertEqual([w.kept_number for w in windows], [0, 1, 2, 3])
         windows = mlse.deal([192 * 40], engines=6)
         self.assertEqual([(w.engine, w.slot) for w in windows[11:14]], [(5, 1), (0, 0), (1, 0)])
 

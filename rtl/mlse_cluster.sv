@@ -213,7 +213,7 @@ module mlse_cluster #(
   logic         feed_entry_pop;
   logic [2:0]   deal_count;
   logic         deskew_valid;
-  logic [126:0] deskew_data;
+  logic [127:0] deskew_data;
 
   assign feed_enable = taps_loaded & status_ready_seen;
 

@@ -8,7 +8,7 @@ module mlse_dealer #(
 
   // deskewed beats
   input  logic                   in_push,
-  input  logic [126:0]           in_data,
+  input  logic [127:0]           in_data,
   output logic [2:0]             in_count,
 
   // returns
@@ -51,11 +51,11 @@ module mlse_dealer #(
 
   // input fifo
   logic         head_valid;
-  logic [126:0] head;
+  logic [127:0] head;
   logic         head_pop;
 
   mlse_fifo #(
-    .WIDTH(127),
+    .WIDTH(128),
     .DEPTH(4)
   ) u_fifo (
     .clk       (clk),
@@ -69,12 +69,14 @@ module mlse_dealer #(
     .count     (in_count)
   );
 
+  logic        head_follow;
   logic        head_tail;
   logic        head_first;
   logic        head_last;
   logic [5:0]  head_delay_a;
   logic [5:0]  head_delay_b;
 
+  assign head_follow  = head[127];
   assign head_tail    = head[126];
   assign head_first   = head[125];
   assign head_last    = head[124];
@@ -84,8 +86,8 @@ module mlse_dealer #(
   // state
   phase_t                  phase;
   logic [1:0]              lead_count;
-  logic [5:0]              stream_delay_a;
-  logic [5:0]              stream_delay_b;
+  logic [5:0]              slot_delay_a [2];
+  logic [5:0]              slot_delay_b [2];
   logic                    primary;
   logic [1:0]              slot_open;
   logic [ENGINE_WIDTH-1:0] slot_engine [2];
@@ -101,6 +103,8 @@ module mlse_dealer #(
   logic [6:0]              in_flight [2];
 
   // this cycle
+  logic                    next_stream;
+  logic                    lead_overlap;
   logic                    open_request;
   logic                    can_open;
   logic                    beat_go;
@@ -156,6 +160,11 @@ module mlse_dealer #(
     end
   end
 
+  // the next stream's lead beats are blank like the padding, so they may go out in the last four pad
+  // cycles, straight after the last beat when the deskew has flagged the next stream as waiting
+  assign next_stream  = head_valid & head_first;
+  assign lead_overlap = next_stream && slot_open[primary] && !slot_open[~primary] && (slot_count[primary] >= 5'd27);
+
   // stream end at the last deskewed beat
   assign stream_end = head_pop & head_last;
   assign end_index  = open ? 5'd0 : slot_count[primary];
@@ -191,11 +200,9 @@ module mlse_dealer #(
     end else begin
       case (phase)
         IDLE: begin
-          if (head_valid && head_first) begin
-            phase          <= LEAD;
-            lead_count     <= '0;
-            stream_delay_a <= head_delay_a;
-            stream_delay_b <= head_delay_b;
+          if (next_stream) begin
+            phase      <= LEAD;
+            lead_count <= '0;
           end
         end
         LEAD: begin
@@ -210,15 +217,17 @@ module mlse_dealer #(
           if (end_cancel) begin
             phase <= CANCEL;
           end else if (stream_end) begin
-            phase <= PAD;
+            phase      <= (head_follow && (end_index >= 5'd27)) ? LEAD : PAD;
+            lead_count <= '0;
           end
         end
         CANCEL: begin
           phase <= PAD;
         end
         PAD: begin
-          if ((slot_open & ~close) == 2'b00) begin
-            phase <= IDLE;
+          if (((slot_open & ~close) == 2'b00) || lead_overlap) begin
+            phase      <= next_stream ? LEAD : IDLE;
+            lead_count <= '0;
           end
         end
         default: begin
@@ -236,6 +245,10 @@ module mlse_dealer #(
         slot_last[new_primary]   <= 1'b0;
         slot_words[new_primary]  <= 5'd24;
         engine_next              <= (engine_next == ENGINE_WIDTH'(NUM_ENGINES - 1)) ? '0 : engine_next + 1'b1;
+      end
+      if (head_pop) begin
+        slot_delay_a[new_primary] <= head_delay_a;
+        slot_delay_b[new_primary] <= head_delay_b;
       end
       for (int s = 0; s < 2; s++) begin
         if (deliver[s]) begin
@@ -311,7 +324,7 @@ module mlse_dealer #(
   end
 
   always_ff @(posedge clk) begin
-    order_entry <= {slot_table[close_slot], stream_delay_b, stream_delay_a, slot_last[close_slot],
+    order_entry <= {slot_table[close_slot], slot_delay_b[close_slot], slot_delay_a[close_slot], slot_last[close_slot],
                     slot_first[close_slot], slot_words[close_slot], slot_engine[close_slot]};
   end
 

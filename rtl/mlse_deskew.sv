@@ -9,7 +9,7 @@ module mlse_deskew #(
   output logic         entry_pop,
   input  logic [2:0]   output_count,
   output logic         out_valid,
-  output logic [126:0] out_data
+  output logic [127:0] out_data
 );
 
   typedef enum logic [1:0] {
@@ -109,7 +109,7 @@ module mlse_deskew #(
       case (state)
         CLOSED: begin
           if (entry_valid && !entry_end) begin
-            state         <= LEAD;
+            state         <= (lead_new == 2'd0) ? RUN : LEAD;
             lead_left     <= lead_new;
             fresh         <= 1'b1;
             first_pending <= 1'b1;
@@ -120,6 +120,9 @@ module mlse_deskew #(
             state <= RUN;
           end else if (emit_lead) begin
             lead_left <= lead_left - 1'b1;
+            if (lead_left == 2'd1) begin
+              state <= RUN;
+            end
           end
         end
         RUN: begin
@@ -189,6 +192,7 @@ module mlse_deskew #(
   logic       s1_first;
   logic       s1_last;
   logic       s1_tail;
+  logic       s1_follow;
   logic [5:0] s1_delay_a;
   logic [5:0] s1_delay_b;
 
@@ -205,6 +209,7 @@ module mlse_deskew #(
     s1_first   <= first_pending;
     s1_last    <= emit_last;
     s1_tail    <= shift_blank;
+    s1_follow  <= emit_last & entry_valid & ~entry_end;
     s1_delay_a <= delay_a;
     s1_delay_b <= delay_b;
   end
@@ -230,6 +235,7 @@ module mlse_deskew #(
   logic        s2_first;
   logic        s2_last;
   logic        s2_tail;
+  logic        s2_follow;
   logic [5:0]  s2_delay_a;
   logic [5:0]  s2_delay_b;
   logic [7:0]  s2_fine_a;
@@ -251,6 +257,7 @@ module mlse_deskew #(
     s2_first   <= s1_first;
     s2_last    <= s1_last;
     s2_tail    <= s1_tail;
+    s2_follow  <= s1_follow;
     s2_delay_a <= s1_delay_a;
     s2_delay_b <= s1_delay_b;
     s2_fine_a  <= 8'b1 << shift_a[2:0];
@@ -292,7 +299,8 @@ module mlse_deskew #(
   end
 
   assign out_valid = s2_valid;
-  // the tail flag marks beats emitted after the stream's end, on which no window may open
-  assign out_data  = {s2_tail, s2_first, s2_last, s2_delay_b, s2_delay_a, blank_b, blank_a, lane_b, lane_a};
+  // the tail flag marks beats emitted after the stream's end, on which no window may open. The
+  // follow flag on a stream's last beat says that the next stream's first beat is already waiting
+  assign out_data  = {s2_follow, s2_tail, s2_first, s2_last, s2_delay_b, s2_delay_a, blank_b, blank_a, lane_b, lane_a};
 
 endmodule

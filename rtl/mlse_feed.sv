@@ -17,7 +17,11 @@ module mlse_feed #(
   input  logic         entry_pop
 );
 
-  localparam int DEPTH = 4;
+  // a flushed stream's end reaches the dealer only after the next stream has started, and
+  // the next stream's beats wait here while the dealer sends the tail and the lead beats
+  localparam int DEPTH = 16;
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam int OCCUPANCY_WIDTH = COUNT_WIDTH + 1;
 
   logic        ready;
   logic        accept;
@@ -33,8 +37,8 @@ module mlse_feed #(
   logic        flush_pending;
   logic        push;
   logic [109:0] push_data;
-  logic [2:0]  count;
-  logic [3:0]  occupancy;
+  logic [COUNT_WIDTH-1:0] count;
+  logic [OCCUPANCY_WIDTH-1:0] occupancy;
 
   // ready falls with the reset synchronizer, which asserts asynchronously
   assign feed_ready = ready & ~reset;
@@ -85,7 +89,7 @@ module mlse_feed #(
   end
 
   // beat fifo, entry {end, start, delay_b, delay_a, lane_b, lane_a}
-  assign push      = input_valid | (flush_pending & (count != 3'(DEPTH)));
+  assign push      = input_valid | (flush_pending & (count != COUNT_WIDTH'(DEPTH)));
   assign push_data = input_valid ? {1'b0, input_start, input_delay_b, input_delay_a, input_lane_b, input_lane_a}
                                  : {1'b1, 1'b0, 108'b0};
 
@@ -105,13 +109,14 @@ module mlse_feed #(
   );
 
   // a beat accepted in the next cycle must still find room, counting pops as absent
-  assign occupancy = 4'(count) + 4'(input_valid) + 4'(accept) + 4'(flush_pending) + 4'(flush_now) + 4'd1;
+  assign occupancy = OCCUPANCY_WIDTH'(count) + OCCUPANCY_WIDTH'(input_valid) + OCCUPANCY_WIDTH'(accept)
+                     + OCCUPANCY_WIDTH'(flush_pending) + OCCUPANCY_WIDTH'(flush_now) + OCCUPANCY_WIDTH'(1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ready <= 1'b0;
     end else begin
-      ready <= taps_loaded & (occupancy <= 4'(DEPTH));
+      ready <= taps_loaded & (occupancy <= OCCUPANCY_WIDTH'(DEPTH));
     end
   end
 
