@@ -77,8 +77,7 @@
       "+test=registers",
       "+test=fabric_reset",
       "+test=both_resets",
-      "+test=switches",
-      "+test=short_streams"
+      "+test=switches"
     ],
     "timescale": "1ns/1ps"
   },

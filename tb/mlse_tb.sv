@@ -1247,11 +1247,126 @@ module mlse_tb;
     finish_run();
   endtask
 
+  // short streams against the rate for their length and the latency limit
+  localparam int LATENCY_LIMIT = 1200;
+
+  int stream_firsts [0:MAX_BEATS-1];
+  int stream_total = 0;
+
+  task automatic find_streams();
+    stream_total = 0;
+    for (int i = 0; i < play_count; i++) begin
+      if (i == 0 || play_beat[i][96] || play_beat[i][104:97] >= FLUSH_CYCLES) begin
+        stream_firsts[stream_total] = i;
+        stream_total++;
+      end
+    end
+    stream_firsts[stream_total] = play_count;
+  endtask
+
+  function automatic int stream_windows(input int stream);
+    return (8 * (stream_firsts[stream + 1] - stream_firsts[stream]) + 32 + 191) / 192;
+  endfunction
+
+  // pairs per 1000 cycles for streams of the given beats, by the rate formula
+  function automatic longint formula_per_kcycle(input int beats);
+    int windows;
+    windows = (8 * beats + 32 + 191) / 192;
+    return longint'(1000) * 8 * beats * engines / (256 * windows);
+  endfunction
+
+  task automatic check_rate(input string what, input longint pairs, input longint cycles, input longint expected);
+    longint measured;
+    measured = (1000 * pairs + cycles / 2) / cycles;
+    $display("INFO %s: %0d pairs in %0d cycles, %0d pairs per 1000 cycles, expected %0d", what, pairs, cycles,
+             measured, expected);
+    if (100 * measured < 99 * expected)
+      fail($sformatf("%s: %0d pairs per 1000 cycles, below the %0d expected", what, measured, expected));
+  endtask
+
+  task automatic check_latency(input string what);
+    $display("INFO %s: worst latency %0d cycles at beat %0d", what, latency_worst, latency_worst_beat);
+    if (latency_worst > LATENCY_LIMIT)
+      fail($sformatf("%s: a pair took %0d cycles, above the limit of %0d", what, latency_worst, LATENCY_LIMIT));
+  endtask
+
+  task automatic short_streams();
+    logic [7:0] generation;
+    longint worst;
+    int first;
+    int last;
+    int windows;
+    int gap;
+    longint expected;
+    longint offered;
+    worst = latency_worst;
+
+    // joined streams of one window at full load, rate from the decisions of whole rounds of 2N windows
+    load_case("short_joins");
+    program_and_update(0, generation);
+    @(negedge clk);
+    restart_lists();
+    pace_mode = PACE_FULL;
+    queue_rows(0, case_beats, 0, 1'b0);
+    latency_on = 1'b0;
+    feed_enable = 1'b1;
+    wait_all_outputs();
+    find_streams();
+    first = 2 * engines + 2;
+    last = first;
+    windows = 0;
+    for (int s = first; s < stream_total; s++) begin
+      windows += stream_windows(s);
+      if (windows % (2 * engines) == 0) last = s + 1;
+    end
+    if (last >= stream_total || last == first) begin
+      fail("short_joins too short for a rate measurement");
+    end else begin
+      check_rate("joined streams at full load", 8 * (stream_firsts[last] - stream_firsts[first]),
+                 longint'((seen_time[stream_firsts[last]] - seen_time[stream_firsts[first]]) / clk_period + 0.5),
+                 formula_per_kcycle(stream_firsts[first + 1] - stream_firsts[first]));
+    end
+    repeat (200) @(posedge clk);
+
+    // the same streams offered at that rate
+    @(negedge clk);
+    restart_lists();
+    pace_mode = PACE_TOKEN;
+    queue_rows(0, case_beats, 0, 1'b0);
+    latency_worst = -1;
+    latency_on = 1'b1;
+    wait_all_outputs();
+    check_latency("joined streams at their rate");
+    if (latency_worst > worst) worst = latency_worst;
+    repeat (200) @(posedge clk);
+
+    // bursts that each end in a flush, offered below their rate, so that no burst may be held back
+    load_case("short_flushes");
+    program_and_update(0, generation);
+    @(negedge clk);
+    restart_lists();
+    latency_worst = -1;
+    pace_mode = PACE_FULL;
+    queue_rows(0, case_beats, 0, 1'b0);
+    wait_all_outputs();
+    find_streams();
+    gap = int'(play_beat[stream_firsts[1]][104:97]);
+    first = 1;
+    last = stream_total - 1;
+    offered = longint'(1000) * 8 * (stream_firsts[2] - stream_firsts[1]) / (stream_firsts[2] - stream_firsts[1] + gap);
+    expected = formula_per_kcycle(stream_firsts[2] - stream_firsts[1]);
+    check_rate("flushed bursts", 8 * (stream_firsts[last] - stream_firsts[first]),
+               accept_cycle[stream_firsts[last]] - accept_cycle[stream_firsts[first]],
+               offered < expected ? offered : expected);
+    check_latency("flushed bursts");
+    if (latency_worst < worst) latency_worst = worst;
+  endtask
+
   task automatic run_streams();
     logic [7:0] generation;
     logic [31:0] status;
     int windows;
-    watchdog_ns = 20000.0;
+    watchdog_ns = 40000.0;
     power_up();
     load_case("streams");
     program_and_update(0, generation);
@@ -1275,6 +1390,8 @@ module mlse_tb;
         fail($sformatf("UPDATE_WINDOW %0d beyond the %0d windows of the case", log_window[log_count - 1], windows));
     end
     wait_all_outputs();
+    repeat (200) @(posedge clk);
+    short_streams();
     print_latency();
     finish_run();
   endtask
@@ -1376,122 +1493,6 @@ module mlse_tb;
     pace_mode = PACE_FULL;
     queue_rows(0, case_beats, 0, 1'b0);
     wait_all_outputs();
-    finish_run();
-  endtask
-
-  // short streams against the rate for their length and the latency limit
-  localparam int LATENCY_LIMIT = 1200;
-
-  int stream_firsts [0:MAX_BEATS-1];
-  int stream_total = 0;
-
-  task automatic find_streams();
-    stream_total = 0;
-    for (int i = 0; i < play_count; i++) begin
-      if (i == 0 || play_beat[i][96] || play_beat[i][104:97] >= FLUSH_CYCLES) begin
-        stream_firsts[stream_total] = i;
-        stream_total++;
-      end
-    end
-    stream_firsts[stream_total] = play_count;
-  endtask
-
-  function automatic int stream_windows(input int stream);
-    return (8 * (stream_firsts[stream + 1] - stream_firsts[stream]) + 32 + 191) / 192;
-  endfunction
-
-  // pairs per 1000 cycles for streams of the given beats, by the rate formula
-  function automatic longint formula_per_kcycle(input int beats);
-    int windows;
-    windows = (8 * beats + 32 + 191) / 192;
-    return longint'(1000) * 8 * beats * engines / (256 * windows);
-  endfunction
-
-  task automatic check_rate(input string what, input longint pairs, input longint cycles, input longint expected);
-    longint measured;
-    measured = (1000 * pairs + cycles / 2) / cycles;
-    $display("INFO %s: %0d pairs in %0d cycles, %0d pairs per 1000 cycles, expected %0d", what, pairs, cycles,
-             measured, expected);
-    if (100 * measured < 99 * expected)
-      fail($sformatf("%s: %0d pairs per 1000 cycles, below the %0d expected", what, measured, expected));
-  endtask
-
-  task automatic check_latency(input string what);
-    $display("INFO %s: worst latency %0d cycles at beat %0d", what, latency_worst, latency_worst_beat);
-    if (latency_worst > LATENCY_LIMIT)
-      fail($sformatf("%s: a pair took %0d cycles, above the limit of %0d", what, latency_worst, LATENCY_LIMIT));
-  endtask
-
-  task automatic run_short_streams();
-    logic [7:0] generation;
-    longint worst;
-    int first;
-    int last;
-    int windows;
-    int gap;
-    longint expected;
-    longint offered;
-    watchdog_ns = 40000.0;
-    power_up();
-
-    // joined streams of one window at full load, rate from the decisions of whole rounds of 2N windows
-    load_case("short_joins");
-    program_and_update(0, generation);
-    @(negedge clk);
-    restart_lists();
-    pace_mode = PACE_FULL;
-    queue_rows(0, case_beats, 0, 1'b0);
-    feed_enable = 1'b1;
-    wait_all_outputs();
-    find_streams();
-    first = 2 * engines + 2;
-    last = first;
-    windows = 0;
-    for (int s = first; s < stream_total; s++) begin
-      windows += stream_windows(s);
-      if (windows % (2 * engines) == 0) last = s + 1;
-    end
-    if (last >= stream_total || last == first) begin
-      fail("short_joins too short for a rate measurement");
-    end else begin
-      check_rate("joined streams at full load", 8 * (stream_firsts[last] - stream_firsts[first]),
-                 longint'((seen_time[stream_firsts[last]] - seen_time[stream_firsts[first]]) / clk_period + 0.5),
-                 formula_per_kcycle(stream_firsts[first + 1] - stream_firsts[first]));
-    end
-    repeat (200) @(posedge clk);
-
-    // the same streams offered at that rate
-    @(negedge clk);
-    restart_lists();
-    pace_mode = PACE_TOKEN;
-    queue_rows(0, case_beats, 0, 1'b0);
-    latency_on = 1'b1;
-    wait_all_outputs();
-    check_latency("joined streams at their rate");
-    worst = latency_worst;
-    repeat (200) @(posedge clk);
-
-    // bursts that each end in a flush, offered below their rate, so that no burst may be held back
-    load_case("short_flushes");
-    program_and_update(0, generation);
-    @(negedge clk);
-    restart_lists();
-    latency_worst = -1;
-    pace_mode = PACE_FULL;
-    queue_rows(0, case_beats, 0, 1'b0);
-    wait_all_outputs();
-    find_streams();
-    gap = int'(play_beat[stream_firsts[1]][104:97]);
-    first = 1;
-    last = stream_total - 1;
-    offered = longint'(1000) * 8 * (stream_firsts[2] - stream_firsts[1]) / (stream_firsts[2] - stream_firsts[1] + gap);
-    expected = formula_per_kcycle(stream_firsts[2] - stream_firsts[1]);
-    check_rate("flushed bursts", 8 * (stream_firsts[last] - stream_firsts[first]),
-               accept_cycle[stream_firsts[last]] - accept_cycle[stream_firsts[first]],
-               offered < expected ? offered : expected);
-    check_latency("flushed bursts");
-    if (latency_worst < worst) latency_worst = worst;
-    print_latency();
     finish_run();
   endtask
 
@@ -2455,7 +2456,6 @@ module mlse_tb;
       "fabric_reset": run_fabric_reset();
       "both_resets": run_both_resets();
       "switches": run_switches();
-      "short_streams": run_short_streams();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         $finish;
