@@ -116,9 +116,7 @@ module mlse_deskew #(
           end
         end
         LEAD: begin
-          if (lead_left == 2'd0) begin
-            state <= RUN;
-          end else if (emit_lead) begin
+          if (emit_lead) begin
             lead_left <= lead_left - 1'b1;
             if (lead_left == 2'd1) begin
               state <= RUN;

@@ -1359,6 +1359,19 @@ module mlse_tb;
                accept_cycle[stream_firsts[last]] - accept_cycle[stream_firsts[first]],
                offered < expected ? offered : expected);
     check_latency("flushed bursts");
+    if (latency_worst > worst) worst = latency_worst;
+    repeat (200) @(posedge clk);
+
+    // streams that cancel a window one to three beats before their end
+    load_case("short_leads");
+    program_and_update(0, generation);
+    @(negedge clk);
+    restart_lists();
+    latency_worst = -1;
+    pace_mode = PACE_TOKEN;
+    queue_rows(0, case_beats, 0, 1'b0);
+    wait_all_outputs();
+    check_latency("streams with cancelled windows");
     if (latency_worst < worst) latency_worst = worst;
   endtask
 
