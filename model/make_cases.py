@@ -197,6 +197,8 @@ def all_cases():
     short_flushes = [Stream(160, gap=25) for _ in range(48)]
     # with both lanes 24 or more late, windows opened within three beats of the end are cancelled
     short_leads = [Stream(pairs, start=1) for pairs in [160, 152, 144, 136, 352, 344, 336, 328, 8, 168]]
+    # streams of one beat at full load, whose tail beats wait while the dealer waits for a buffer region
+    short_beats = [Stream(8, start=1) for _ in range(64)]
     return noisy_cases + [
         Case("workload", 1, 0, 0, [mlse.Taps(10, 3, -2, 9, -3, 2)], single_stream(110 * 192), data="toggle"),
         Case("random", 2, 0, 0, [CHANNEL_TAPS], single_stream(40 * 192 - 64)),
@@ -213,6 +215,7 @@ def all_cases():
         Case("short_joins", 12, 0, 0, [CHANNEL_TAPS], short_joins),
         Case("short_flushes", 13, 6, 0, [CHANNEL_TAPS], short_flushes),
         Case("short_leads", 14, 32, 24, [CHANNEL_TAPS], short_leads),
+        Case("short_beats", 15, 0, 0, [CHANNEL_TAPS], short_beats),
     ]
 
 

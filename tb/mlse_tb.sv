@@ -1372,7 +1372,19 @@ module mlse_tb;
     queue_rows(0, case_beats, 0, 1'b0);
     wait_all_outputs();
     check_latency("streams with cancelled windows");
-    if (latency_worst < worst) latency_worst = worst;
+    if (latency_worst > worst) worst = latency_worst;
+    repeat (200) @(posedge clk);
+
+    // streams of one beat at full load
+    load_case("short_beats");
+    program_and_update(0, generation);
+    @(negedge clk);
+    restart_lists();
+    latency_on = 1'b0;
+    pace_mode = PACE_FULL;
+    queue_rows(0, case_beats, 0, 1'b0);
+    wait_all_outputs();
+    latency_worst = worst;
   endtask
 
   task automatic run_streams();
