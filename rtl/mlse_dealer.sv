@@ -216,18 +216,22 @@ module mlse_dealer #(
         RUN: begin
           if (end_cancel) begin
             phase <= CANCEL;
-          end else if (stream_end) begin
-            phase      <= (head_follow && (end_index >= 5'd27)) ? LEAD : PAD;
+          end else if (stream_end && head_follow && (end_index >= 5'd27)) begin
+            phase      <= LEAD;
             lead_count <= '0;
+          end else if (stream_end) begin
+            phase <= PAD;
           end
         end
         CANCEL: begin
           phase <= PAD;
         end
         PAD: begin
-          if (((slot_open & ~close) == 2'b00) || lead_overlap) begin
-            phase      <= next_stream ? LEAD : IDLE;
+          if (next_stream && (((slot_open & ~close) == 2'b00) || lead_overlap)) begin
+            phase      <= LEAD;
             lead_count <= '0;
+          end else if ((slot_open & ~close) == 2'b00) begin
+            phase <= IDLE;
           end
         end
         default: begin

@@ -109,10 +109,13 @@ module mlse_deskew #(
       case (state)
         CLOSED: begin
           if (entry_valid && !entry_end) begin
-            state         <= (lead_new == 2'd0) ? RUN : LEAD;
+            state         <= LEAD;
             lead_left     <= lead_new;
             fresh         <= 1'b1;
             first_pending <= 1'b1;
+            if (lead_new == 2'd0) begin
+              state <= RUN;
+            end
           end
         end
         LEAD: begin
