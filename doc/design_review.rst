@@ -159,8 +159,9 @@ and the test or run that covers it.
      - high
      - Such a window is cancelled (``win_cancel``), and the order FIFO carries
        the number of decision words to keep.
-     - bench run streams (bursts of 160 pairs, which cancel their second
-       window, and streams of 168 to 192 pairs)
+     - bench run streams (case ``short_leads`` at delays 32 and 24, which
+       cancels windows at the lengths the specification lists, and streams of
+       168 to 192 pairs), and the deskew run at delays 20, 32 and 15/29
    * - S6
      - A slow feed could exceed the latency limit with no flush.
      - medium

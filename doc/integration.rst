@@ -432,39 +432,50 @@ A stream of ``M`` pairs is cut into ``ceil((M + 32) / 192)`` windows, and each
 window costs an engine slot 512 cycles whatever its length. A continuous
 stream runs at 0.75 ``N`` pairs per cycle, 4.5 at ``N`` = 6. A stream of
 ``192 k - 32`` pairs fills ``k`` windows exactly and runs at ``4.5 - 0.75/k``
-pairs per cycle at ``N`` = 6.
+pairs per cycle at ``N`` = 6 while the smaller of the two deskew delays is
+below 8. With both delays 8 or more, these lengths and up to two lengths
+below each (cluster specification, Window cutting) cancel their last window,
+which keeps its number, so they run at the rate of one window more.
 
 .. list-table::
    :header-rows: 1
 
    * - windows per stream
      - stream length (pairs)
-     - pairs per cycle at N = 6
+     - pairs per cycle at N = 6, smaller delay below 8
+     - both delays 8 or more
    * - 1
      - 160
      - 3.750
+     - 1.875
    * - 2
      - 352
      - 4.125
+     - 2.750
    * - 4
      - 736
      - 4.313
+     - 3.450
    * - 10
      - 1,888
      - 4.425
+     - 4.023
    * - continuous
      -
+     - 4.500
      - 4.500
 
 Eight pairs more than such a length cost a whole window more, so a stream of
 168 pairs runs at 1.97 pairs per cycle. Streams of 12,656 pairs or more run at
-4.425 pairs per cycle or more, within 2% of the continuous rate, whatever their
-length. When blocks of the
+4.425 pairs per cycle or more, within 2% of the continuous rate, while the
+smaller delay is below 8. With both delays 8 or more the lengths that cancel a
+window run slightly lower, 12,832 pairs at 4.423 for example. When blocks of the
 equalizer follow each other without a gap, they are best fed as one stream,
 and ``feed_start`` is set only where the samples are not contiguous.
 
 The latency limit of 1,200 cycles holds while the offered load stays within
-the rate of the stream lengths in use. A higher load is contention, which
+the rate of the stream lengths in use, for streams joined by ``feed_start``
+and for streams ended by a flush. A higher load is contention, which
 ``feed_ready`` holds back. Idle gaps of 24 cycles or more end a stream.
 
 Scan

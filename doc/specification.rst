@@ -136,9 +136,39 @@ path metrics of window 0 are still equal at step 0, and the decisions of a
 window that runs past the end of the stream are those of a traceback from the
 best state at its last real step. Window ``k`` exists only when ``192k < L``,
 so a stream has ``ceil(L / 192)`` windows. Where the feed stops inside a
-window, the dealer fills it with blank beats at one beat per cycle. Where a
-window was opened but the stream then ended at or before its step ``192k``,
-the window is cancelled and produces nothing.
+window, the dealer fills it with blank beats at one beat per cycle.
+
+The dealer opens window ``k`` on the deskewed beat that holds step
+``192k - 32``, and never on a beat that the deskew sends after it has seen the
+stream's end. The deskew leads each stream with ``l = min(3, floor(min(Da, Db)
+/ 8))`` blank beats, so the beats that hold steps ``M`` to ``M + 8l - 8`` are
+formed from the stream's last input beats and are sent before the end is
+known. A window opened on one of them is cancelled and produces nothing,
+because the stream ends at or before its step ``192k``. That happens exactly
+when ``L <= 192k < L + 8l``, whether the stream ends with ``feed_start`` or a
+flush, and only for the lengths below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``min(Da, Db)``
+     - lead beats ``l``
+     - stream lengths ``M`` that cancel window ``k``
+   * - 0 to 7
+     - 0
+     - none
+   * - 8 to 15
+     - 1
+     - ``192k - 32``
+   * - 16 to 23
+     - 2
+     - ``192k - 40`` and ``192k - 32``
+   * - 24 to 32
+     - 3
+     - ``192k - 48``, ``192k - 40`` and ``192k - 32``
+
+The first window of a stream is never cancelled, and a cancelled window is
+always the last of its stream.
 
 Collection
 ~~~~~~~~~~
@@ -270,9 +300,18 @@ Rates and latency
 The sustained rate is 0.75 N pairs per cycle for a continuous stream, 6.0 at
 N = 8 and 4.5 at N = 6. Each stream costs ``ceil((M + 32) / 192)`` windows, so
 the rate for streams of ``M`` pairs is ``N * M / (256 * ceil((M + 32) / 192))``.
-Streams of ``192k - 32`` pairs fill their windows exactly and run at
-``6 - 1/k`` pairs per cycle at N = 8, so 5.9 is reached from 1,888 pairs at
-those lengths and for every length from about 12,700 pairs. The equalizer's
+With ``min(Da, Db)`` below 8 no window is cancelled, and streams of
+``192k - 32`` pairs fill their windows exactly and run at ``6 - 1/k`` pairs per
+cycle at N = 8, so 5.9 is reached from 1,888 pairs at those lengths and for
+every length from about 12,700 pairs. With both delays 8 or more, the lengths
+listed in Window cutting cancel a window and run at
+``N * M / (256 * (ceil((M + 32) / 192) + 1))``, 1,888 pairs at 5.36 at N = 8
+for example. The rate holds for streams ended by ``feed_start`` and by a
+flush. The dealer sends the next stream's lead beats during the last pad beats
+of the old stream's window, so it spends ``24 W + 4`` cycles on a stream of
+``W`` windows when the next one waits, less than the ``256 W / N`` cycles of
+engine time for N up to 8. The feed FIFO holds 16 beats, which keeps the next
+stream's beats while a flush-ended stream's end is still being decided. The equalizer's
 block length therefore decides whether ``feed_start`` at every block is
 affordable. The latency bound below assumes an offered load within the rate of
 the stream length in use.
