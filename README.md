@@ -12,11 +12,13 @@ the hardened 16-state Viterbi engine `mlse_engine`, each with seven SRAMs.
 
 ## Targets and results
 
-Both levels are **signed off**, and release 1.0 is tagged `v1.0` at commit
-`6743d9c`. At that commit `make signoff` built both levels from an empty build
-folder, gave `SIGNOFF PASS` for the engine with 28 groups and for the top
-with 29, passed every own check and exited 0, in 4 h 17 min (run record 20).
-`signoff/pending` is empty. Figures below are from run record 20.
+Release 1.0 (`v1.0`, commit `6743d9c`) is signed off at both levels (run
+record 20). Since then the top's RTL has been repaired (reload after a core
+reset, transfers in a fabric reset, `UPDATE_BUSY` and `APPLYING` in
+`STATUS`, the status word in a core reset, short and flush-ended streams),
+and both levels count virus power over the workload's steady state. The
+layout and sign-off of that design are not yet done, so **the current design
+is not signed off**. Figures below are from run record 20, at release 1.0.
 
 | target | requirement | measured |
 |---|---|---|
@@ -40,7 +42,7 @@ with 29, passed every own check and exited 0, in 4 h 17 min (run record 20).
 
 ## Status
 
-RTL freeze: commit `2d5aef4` for the top, `3b2374c` for the engine. Release
+RTL freeze: commit `9c95db9` for the top, `3b2374c` for the engine. Release
 1.0 is described in `doc/release_notes.rst`.
 
 Closed:
@@ -58,6 +60,7 @@ Closed:
   14 of 14 again at `0058248`, which changes documents and run records only, in 25 minutes
 
 Open:
+- layout of the top and sign-off of both levels at the frozen RTL
 - the top's build does not repeat exactly: its detailed placement mirrored 3
   of 23,635 instances otherwise than in run record 19, so its later stages
   differ slightly (run record 20)
