@@ -96,7 +96,9 @@ set unit_regions {
   east {u_collector}
   south {u_ahb_regs}
 }
-set unit_region_height 240
+# the feed side, with its 16-beat feed FIFO, fills 2,523 um2 of cells, 101% of a
+# region 240 um tall in the west margin, so the margin regions are 320 um tall
+set unit_region_height 320
 set ahb_region_height 70
 set place_density 0.55
 # nets longer than this get repeaters before routing, where the spine's long
