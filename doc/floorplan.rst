@@ -254,8 +254,8 @@ longer than about 60 um.
      - foot of the AHB-Lite channel
      - 10.0 x 70
 
-The feed side's cells, with the 16-beat feed FIFO, take 2,523 um², which fills
-a margin region 240 um tall to 101%, so both margin regions are 320 um tall.
+The feed side's cells, with the feed FIFO of 12 beats, would fill a margin
+region 240 um tall to over 90%, so both margin regions are 320 um tall.
 The global placement script finds the engines' outlines and the channel by
 query, makes each region a placement fence for the instances of its units,
 places, and then removes the regions. The later stages add buffers that belong

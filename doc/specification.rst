@@ -310,7 +310,7 @@ for example. The rate holds for streams ended by ``feed_start`` and by a
 flush. The dealer sends the next stream's lead beats during the last pad beats
 of the old stream's window, so it spends ``24 W + 4`` cycles on a stream of
 ``W`` windows when the next one waits, less than the ``256 W / N`` cycles of
-engine time for N up to 8. The feed FIFO holds 16 beats, which keeps the next
+engine time for N up to 8. The feed FIFO holds 12 beats, which keeps the next
 stream's beats while a flush-ended stream's end is still being decided. The equalizer's
 block length therefore decides whether ``feed_start`` at every block is
 affordable. The latency bound below assumes an offered load within the rate of

@@ -96,8 +96,8 @@ set unit_regions {
   east {u_collector}
   south {u_ahb_regs}
 }
-# the feed side, with its 16-beat feed FIFO, fills 2,523 um2 of cells, 101% of a
-# region 240 um tall in the west margin, so the margin regions are 320 um tall
+# the feed side, with its feed FIFO of 12 beats, would fill a region 240 um
+# tall in the west margin to over 90%, so the margin regions are 320 um tall
 set unit_region_height 320
 set ahb_region_height 70
 set place_density 0.55

@@ -19,7 +19,7 @@ module mlse_feed #(
 
   // a flushed stream's end reaches the dealer only after the next stream has started, and
   // the next stream's beats wait here while the dealer sends the tail and the lead beats
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 12;
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
   localparam int OCCUPANCY_WIDTH = COUNT_WIDTH + 1;
 

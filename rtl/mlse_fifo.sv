@@ -47,10 +47,10 @@ module mlse_fifo #(
       count         <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
     end
