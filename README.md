@@ -42,7 +42,7 @@ is not signed off**. Figures below are from run record 20, at release 1.0.
 
 ## Status
 
-RTL freeze: commit `9c95db9` for the top, `3b2374c` for the engine. Release
+RTL freeze: commit `d2eab74` for the top, `3b2374c` for the engine. Release
 1.0 is described in `doc/release_notes.rst`.
 
 Closed:
