@@ -246,16 +246,14 @@ longer than about 60 um.
      - size (um)
    * - ``u_feed``, ``u_deskew``, ``u_dealer``
      - west margin, centred on the spine
-     - 10.6 x 320
+     - 10.6 x 240
    * - ``u_collector``
      - east margin, centred on the spine
-     - 10.7 x 320
+     - 10.7 x 240
    * - ``u_ahb_regs``
      - foot of the AHB-Lite channel
      - 10.0 x 70
 
-The feed side's cells, with the feed FIFO of 12 beats, would fill a margin
-region 240 um tall to over 90%, so both margin regions are 320 um tall.
 The global placement script finds the engines' outlines and the channel by
 query, makes each region a placement fence for the instances of its units,
 places, and then removes the regions. The later stages add buffers that belong

@@ -96,9 +96,10 @@ set unit_regions {
   east {u_collector}
   south {u_ahb_regs}
 }
-# the feed side, with its feed FIFO of 12 beats, would fill a region 240 um
-# tall in the west margin to over 90%, so the margin regions are 320 um tall
-set unit_region_height 320
+# the feed side fills 89% of its region with the feed FIFO of 12 beats. At
+# 320 um the dealer's cells spread 135 um from the spine, and its credit
+# paths from the spine missed setup by 140 ps after global routing
+set unit_region_height 240
 set ahb_region_height 70
 set place_density 0.55
 # nets longer than this get repeaters before routing, where the spine's long
