@@ -244,20 +244,19 @@ longer than about 60 um.
    * - units
      - region
      - size (um)
-   * - ``u_deskew``, ``u_dealer``
+   * - ``u_feed``, ``u_deskew``, ``u_dealer``
      - west margin, centred on the spine
-     - 10.6 x 240
+     - 10.6 x 280
    * - ``u_collector``
      - east margin, centred on the spine
-     - 10.7 x 240
+     - 10.7 x 280
    * - ``u_ahb_regs``
      - foot of the AHB-Lite channel
      - 10.0 x 70
 
-The feed registers and the feed FIFO of 12 beats stand in no region. With them
-the west region would be 89% full, too full to legalize, and a taller region
-lets the dealer's cells spread so far from the spine that its credit paths
-miss setup. Global placement puts them by their ports and the deskew.
+The feed FIFO of 12 beats fills the west region 76% at 280 um. At 240 um it
+would be 89% full, too full to legalize, and at 320 um the dealer's cells
+spread so far from the spine that its credit paths missed setup.
 The global placement script finds the engines' outlines and the channel by
 query, makes each region a placement fence for the instances of its units,
 places, and then removes the regions. The later stages add buffers that belong

@@ -90,16 +90,16 @@ set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # tall about the spine's centre, and the AHB-Lite slave in its channel, up to
 # ahb_region_height from the die's foot
 # the core reset synchronizer stands with the feed side, since it gates
-# feed_ready on its way from rst_n. The feed registers and FIFO are left out
-# of the west region: with them it is 89% full and legalization fails, and a
-# region 320 um tall lets the dealer's cells spread 135 um from the spine,
-# where its credit paths from the spine missed setup by 140 ps
+# feed_ready on its way from rst_n. With the feed FIFO of 12 beats the west
+# region is 280 um tall: at 240 um it is 89% full and legalization fails, and
+# at 320 um the dealer's cells spread 135 um from the spine, where its credit
+# paths missed setup by 140 ps after global routing
 set unit_regions {
-  west {u_deskew u_dealer u_core_reset}
+  west {u_feed u_deskew u_dealer u_core_reset}
   east {u_collector}
   south {u_ahb_regs}
 }
-set unit_region_height 240
+set unit_region_height 280
 set ahb_region_height 70
 set place_density 0.55
 # nets longer than this get repeaters before routing, where the spine's long
