@@ -16,6 +16,8 @@ mlse_cluster,timed_endpoints,22194
 mlse_cluster,wire_length_um,274228
 mlse_engine,bench_latency_cycles,790
 mlse_engine,bench_pairs_per_kcycle,4500
+mlse_engine,bench_steady_from_ns,1855.92
+mlse_engine,bench_steady_to_ns,4700.09
 mlse_engine,cell_area_um2,7974.98
 mlse_engine,core_area_um2,23409.6
 mlse_engine,die_area_um2,24788.3
@@ -24,7 +26,7 @@ mlse_engine,exceptions,6
 mlse_engine,hold_slack_ns,0.003876
 mlse_engine,max_delays_ns,1.111
 mlse_engine,period_ns,1.111
-mlse_engine,power_mw,55.6115
+mlse_engine,power_mw,63.3226
 mlse_engine,setup_slack_ns,0.012042
 mlse_engine,synth_cells,55640
 mlse_engine,timed_endpoints,22768
