@@ -14,8 +14,30 @@ Release 1.0 is commit ``6743d9c``, tagged ``v1.0``. At that commit ``make
 signoff`` built both levels from an empty build folder, both levels give
 ``SIGNOFF PASS``, every own check passes, and the target exited 0 in 4 h
 17 min (run record 20). The hand-off manifest of that build is
-``runs/20_handoff_manifest.txt``. The commits after the tag change only run
-records and documents.
+``runs/20_handoff_manifest.txt``.
+
+Since the tag the top's RTL has been repaired and frozen again at
+``d2eab74``, and both levels count virus power over the workload's steady
+state. That design is not yet laid out at the top or signed off there, so
+release 1.0 stays the signed-off design. The changes are these:
+
+* After a core reset the reload carries the registers as they stand after the
+  release, and an ``UPDATE`` pending at the reset or written in it merges with
+  it (interface specification, Core reset alone and Requests that meet).
+* A transfer whose data phase meets a fabric reset ends with ERROR, and
+  ``hreadyout`` stays high in reset (interface specification, Fabric reset
+  alone).
+* ``UPDATE_BUSY`` reads 1 from the read in the ``CTRL`` write's data phase,
+  and no ``STATUS`` read shows a new ``GENERATION`` with ``APPLYING`` 1.
+* The status word is not loaded in a core reset.
+* Short streams run at the stated rate: no window is opened on a blank beat
+  after a stream's end, the dealer sends the next stream's lead beats during
+  the last pad beats, and the feed FIFO holds 12 beats, so flush-ended streams
+  are not held back (cluster specification, Window cutting and Rates and
+  latency).
+* Virus power is counted over the workload's steady state with a feed that
+  toggles at every beat. The engine signs off at that load with 63.3 mW and
+  0.591% static IR (run record 21).
 
 Delivered
 ---------

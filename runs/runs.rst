@@ -224,3 +224,12 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 0 after both global routings
      - 0 router violations
      - 27,981 instances, 628,226 with fill; die 417.74 x 419.58 um
+   * - 21_top_repairs (both)
+     - both
+     - engine signed off at the steady-state virus load (``SIGNOFF PASS``, 63.3 mW, IR 0.591%); the top's repaired RTL placed with setup +73.8 ps at ``bbaefcc`` after five attempts that stopped at placement, scan stitching or global routing (-140.0 ps at ``742824d``)
+     - engine +12.0
+     - 0
+     - engine +3.9
+     - engine 0
+     - engine 0 router violations
+     - engine as release 1.0; top not routed

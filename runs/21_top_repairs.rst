@@ -1,0 +1,167 @@
+Top repairs and the steady-state virus load
+===========================================
+
+The top's RTL was repaired in seven places and both levels' sign-off
+configurations now count virus power over the workload's steady state. This
+record gives the tests that show each repair, the function groups of the
+sign-off on the repaired RTL, the engine's sign-off with the new power window,
+and the top's layout attempts. The engine's RTL and flow are unchanged.
+
+Repairs and their tests
+-----------------------
+
+Each repair was reverted alone in a copy of the repaired RTL, and the bench
+run that covers it was run with Verilator (``+verilator+seed+1``). Every run
+fails on the reverted copy and passes on the repaired RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair (commit)
+     - run
+     - reverted
+   * - no update transfer while ``CORE_RESET`` is 1, one in flight withdrawn
+       (``daa3b51``)
+     - taps
+     - ``STATUS 0x00000003, an update under way in the core reset``, then
+       decisions of the wrong tap set
+   * - ``UPDATE_BUSY`` counts the ``CTRL`` write in its data phase and the
+       registered request (``daa3b51``)
+     - registers
+     - ``STATUS 0x00000204 in the read 1 cycles after the CTRL write,
+       expected 0x00000206``
+   * - ``APPLYING`` leaves out a held word in the cycle that raises the
+       generation (``daa3b51``)
+     - taps
+     - ``update 0: STATUS 0x0000080c shows the new GENERATION with
+       APPLYING 1``
+   * - a transfer that meets a fabric reset ends with ERROR (``daa3b51``)
+     - registers
+     - ``transfer 0 in the fabric reset ended OKAY``, and a write held through
+       the reset carried out after it
+   * - the status word is not loaded in a core reset (``daa3b51``)
+     - core_reset
+     - ``sweep reset: STATUS 0x00000000 in the core reset before CORE_RESET,
+       0x00000104 before the reset`` in 3 of the 80 sweep resets
+   * - no window opened on a beat sent after the stream's end, lead beats
+       sent during the last pad beats, feed FIFO of 12 beats (``3a1f651``,
+       ``4a7c463``, ``d2eab74``)
+     - streams
+     - at the release 1.0 RTL: joined 160-pair streams 1,875 pairs per 1,000
+       cycles against 3,750, flushed bursts 2,235 against 3,556 offered,
+       worst latency 1,538 cycles
+   * - virus power over the steady state, feed toggling (``53c3588``)
+     - workload
+     - on the release 1.0 case: ``workload beat 1 does not invert every
+       sample bit of beat 0``
+
+With every repair, all 12 runs pass. The streams run gives 3,746 pairs per
+1,000 cycles for joined 160-pair streams (formula 3,750, the check allows
+1%), 3,556 for the flushed bursts (offered 3,556) and worst latencies of 781
+and 954 cycles. The workload run counts 2,560 cycles of steady state, from
+1,855.9 to 4,700.1 ns, and still gives 4,500 pairs per 1,000 cycles.
+
+The first mend of the short streams used a feed FIFO of 16 beats. The top's
+clk flops then came to about 6,180, and the first of its four clk scan chains
+took 1,545 flops against the limit of 1,500, so the FIFO holds 12 beats, which
+give the same figures. The two-state bench can't show a torn status capture
+itself, only a word loaded in reset.
+
+Function groups of the sign-off
+-------------------------------
+
+On the RTL of ``d2eab74``, with the sign-off command's function groups
+(``--only design,bench,mutants,coverage``):
+
+.. code-block:: text
+
+   mlse_cluster  design 14 of 14, bench 16 of 16, coverage: lines 1,188 of 1,190,
+                 branches 486 of 489; mutants 27 of 30 and 17 of 20   SIGNOFF PARTIAL
+   mlse_engine   design, bench 14 of 14, coverage 100%, mutants 27 of 30
+                 and 17 of 20                                          SIGNOFF PARTIAL
+
+``make reset-x`` passes on the RTL, and CI passed 14 of 14 tests at
+``c37c036`` (the repairs with the 16-beat FIFO) in a fresh clone with an
+empty HOME.
+
+Engine
+------
+
+The engine was built from an empty build folder with the flow and RTL of
+release 1.0 (stage times below, beside CI and the bench work), and its
+sign-off ran at ``e5bba45`` with the steady-state power window.
+
+.. code-block:: text
+
+   engine   1_synth 73 s, 2_floorplan 13 s, 3_gpl 416 s, 3_place 138 s, 4_1_cts 45 s,
+            4_2_cts_repair 182 s, 5_1_grt 305 s, 5_2_route 2,889 s, 5_3_eco 3,790 s,
+            6_final 270 s, 6_gds 19 s, views 69, 48 and 54 s
+   signoff run signoff/mlse_engine.toml -j 6 --record                1,544 s
+   SIGNOFF PASS mlse_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   make -o build/mlse_engine/3_place.odb check-floorplan            PASS   6 s
+   make check-targets-engine                                        PASS   6 s
+   make scan-shift-engine                                           PASS   177 s
+
+.. list-table:: The engine's power and IR, sign-off
+   :header-rows: 1
+
+   * - figure
+     - run record 20, whole run, feed held still
+     - steady state, feed toggling
+   * - power
+     - 55.6 mW
+     - 63.3 mW over 2,844 ns (internal 36.9, switching 14.5, leakage 1.0 mW)
+   * - static IR, worst net
+     - 0.590%
+     - 0.591% (4.14 mV), against the engine's share of 0.6%
+
+The engine's setup (+12.0 ps) and hold (+3.9 ps) are those of release 1.0.
+
+Top layout attempts
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - result
+   * - ``c37c036``
+     - repaired RTL, feed FIFO of 16 beats
+     - global placement stopped: the west region, 240 um tall, 100.8% full
+       (GPL-0301)
+   * - ``7e44325``
+     - margin regions 320 um tall
+     - placement stopped at scan stitching: chain 24 of 1,545 flops
+   * - ``742824d``
+     - feed FIFO of 12 beats
+     - setup at SS -140.0 ps after global routing, from ``u_spine/win_free[5]``
+       to ``u_dealer/buffer_credit[5][2]``: the dealer's cells stood up to
+       135 um from the spine's centre, and the path ran down the channel
+       beside engine 5 and across engines 4 and 3 on M6 and M7 (wire segments
+       of 379 and 331 ps). Detailed routing stopped
+   * - ``1f10464``
+     - margin regions 240 um tall
+     - west region 89.4% full; detailed placement failed on feed FIFO flops
+       (DPL-0036)
+   * - ``e5bba45``
+     - feed registers and FIFO in no region
+     - placed with setup +75.3 ps, but the FIFO took the spine's west end and
+       the first channel, and the global routing of the clock slew step ran
+       for over 35 minutes without an end. Stopped
+   * - ``bbaefcc``
+     - margin regions 280 um tall, feed back in the west region (76.3% full)
+     - in progress at the time of this record
+
+A trial of ``bbaefcc``'s settings at four threads placed with setup +73.8 ps
+and was stopped in clock balancing; a trial with the dealer outside the
+regions placed with setup +57.0 ps and was stopped there too.
+
+Open
+----
+
+The top's layout at the repaired RTL, its sign-off, the own checks over both
+levels (flat timing, scan shift of the top, IR maps, the clock-buffer drop,
+clock drivers, virus load) and the hand-off are not done in this record.
+The top's power and IR at the steady-state load, and the clock-buffer sum
+over both levels, are therefore not known.

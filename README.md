@@ -58,9 +58,19 @@ Closed:
   in `runs/20_handoff_manifest.txt`
 - CI: 14 of 14 tests in a fresh clone of `6743d9c` with an empty HOME, in 23 minutes;
   14 of 14 again at `0058248`, which changes documents and run records only, in 25 minutes
+- the top's repairs since release 1.0, each with a bench check that fails
+  with the repair reverted and passes with it; all 12 runs pass, and the
+  sign-off's function groups pass on both levels (run record 21)
+- the engine's sign-off at the steady-state virus load: `SIGNOFF PASS`,
+  63.3 mW and 0.591% static IR against its 0.6% share (run record 21)
+- CI: 14 of 14 tests at `c37c036` (the repairs with a 16-beat feed FIFO) in a
+  fresh clone with an empty HOME
 
 Open:
-- layout of the top and sign-off of both levels at the frozen RTL
+- layout of the top at the frozen RTL, its sign-off, the own checks over both
+  levels and the hand-off: five attempts stopped at placement, scan
+  stitching or global routing, and the sixth, at `bbaefcc`, was still running
+  when run record 21 was written
 - the top's build does not repeat exactly: its detailed placement mirrored 3
   of 23,635 instances otherwise than in run record 19, so its later stages
   differ slightly (run record 20)
@@ -70,7 +80,9 @@ Open:
 - power, static IR and the clock-buffer sum at the virus load: both sign-off
   configurations now count activity over the workload's steady state with a
   feed that toggles at every beat, while the static IR figures above count the
-  whole run with a feed that holds still; figures TBD(run 21)
+  whole run with a feed that holds still. The engine's figures at the new
+  load are known; the top's and the clock-buffer sum are not, so the
+  documents mark them TBD(run 21)
 - the limits in `doc/release_notes.rst`, section Known limits and listed
   misses, and in `doc/integration.rst`, section Open items
 
