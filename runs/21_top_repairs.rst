@@ -80,9 +80,10 @@ On the RTL of ``d2eab74``, with the sign-off command's function groups
    mlse_engine   design, bench 14 of 14, coverage 100%, mutants 27 of 30
                  and 17 of 20                                          SIGNOFF PARTIAL
 
-``make reset-x`` passes on the RTL, and CI passed 14 of 14 tests at
-``c37c036`` (the repairs with the 16-beat FIFO) in a fresh clone with an
-empty HOME.
+``make reset-x`` passes on the RTL. CI passed 14 of 14 tests at ``c37c036``
+(the repairs with the 16-beat FIFO) and again at ``5f844a2`` (the frozen
+RTL and this record), each in a fresh clone with an empty HOME; the second
+took 40 minutes beside the top's layout run.
 
 Engine
 ------

@@ -63,8 +63,8 @@ Closed:
   sign-off's function groups pass on both levels (run record 21)
 - the engine's sign-off at the steady-state virus load: `SIGNOFF PASS`,
   63.3 mW and 0.591% static IR against its 0.6% share (run record 21)
-- CI: 14 of 14 tests at `c37c036` (the repairs with a 16-beat feed FIFO) in a
-  fresh clone with an empty HOME
+- CI: 14 of 14 tests at `5f844a2` (the frozen RTL, with run record 21) in a
+  fresh clone with an empty HOME, in 40 minutes beside the top's layout run
 
 Open:
 - layout of the top at the frozen RTL, its sign-off, the own checks over both
