@@ -152,7 +152,16 @@ Top layout attempts
        for over 35 minutes without an end. Stopped
    * - ``bbaefcc``
      - margin regions 280 um tall, feed back in the west region (76.3% full)
-     - in progress at the time of this record
+     - placed with setup +73.8 ps; port registers within -28.0 and +42.0 ps
+       of the mean at SS after clock balancing; global routing with 0
+       overflow, setup -221.6 ps after long-wire buffering and +25.1 ps after
+       repair, then after the second global routing setup -8.9 ps (``rst_n``
+       to ``feed_ready``) and hold -5.5 ps, within the 10 ps that detailed
+       routing is started at. Global routing took 2,598 s against 411 s in
+       run record 20, most of it in repair. Detailed routing left 15,140,
+       2,057 and 1,527 violations after its first three rounds, about 20
+       minutes a round against 5 in run record 20, and was still running
+       when this record was last written
 
 A trial of ``bbaefcc``'s settings at four threads placed with setup +73.8 ps
 and was stopped in clock balancing; a trial with the dealer outside the
