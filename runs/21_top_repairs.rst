@@ -160,8 +160,10 @@ Top layout attempts
        routing is started at. Global routing took 2,598 s against 411 s in
        run record 20, most of it in repair. Detailed routing left 15,140,
        2,057 and 1,527 violations after its first three rounds, about 20
-       minutes a round against 5 in run record 20, and was still running
-       when this record was last written
+       minutes a round while CI ran beside it, and 0 after 13 rounds, in
+       5,759 s against 1,662 s in run record 20. Extracted, before the ECO
+       stage: setup at SS +10.1 ps, hold at FF -0.8 ps. The ECO stage was
+       running when this record was last written
 
 A trial of ``bbaefcc``'s settings at four threads placed with setup +73.8 ps
 and was stopped in clock balancing; a trial with the dealer outside the
