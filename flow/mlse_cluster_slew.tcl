@@ -14,3 +14,10 @@
 # hold at FF fell to -8.1 ps within the history
 set slew_eco_clock_target 57
 set slew_eco_distance 12
+
+# Multiples of each layer's minimum width for a net that takes the wide rule.
+# The kit's rules M4.W.3 to M7.W.3 forbid an even multiple of the minimum width
+# on M4 to M7, so those layers take three times it; M2 and M3 have no such rule
+# and take twice it. In run record 21, twice the width on every layer left 8
+# markers of M4.W.3 on one net
+set slew_eco_wide {M2 2 M3 2 M4 3 M5 3 M6 3 M7 3}

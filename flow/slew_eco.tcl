@@ -16,7 +16,8 @@
 # - with one or two sinks, a buffer halfway between the driver and the middle
 #   of the sinks drives them, or,
 #   where a macro or full rows keep the buffer more than slew_eco_distance
-#   from that point, the net takes wires of twice the width instead;
+#   from that point, the net takes wider wires instead, at the multiples of
+#   the minimum width that slew_eco_wide gives for each layer;
 # - with more, the group of sinks away from the driver (parted as above, or
 #   else the far half) goes to a buffer in their middle, driven from the net.
 #
@@ -38,6 +39,12 @@ if {![info exists slew_eco_clock_target]} {
   read_db $build/$input.odb
   write_db $build/$output.odb
   exit
+}
+
+foreach name {slew_eco_distance slew_eco_wide} {
+  if {![info exists $name]} {
+    error "slew eco: flow/${design}_slew.tcl sets slew_eco_clock_target but not $name"
+  }
 }
 
 set corners {SS FF TT}
@@ -302,8 +309,8 @@ if {![dict size $moved]} {
 
   # a repeater that the legalizer took farther than the distance from its
   # point, where a macro or full rows stand, is taken out again, and its net
-  # is routed with wires of twice the width on every layer instead, which
-  # halves their resistance
+  # is routed with wider wires on every layer instead, at the multiples of the
+  # minimum width in slew_eco_wide
   foreach {name entry} $repeaters {
     lassign $entry buffer net half_x half_y
     lassign [$buffer getLocation] x y
@@ -324,16 +331,20 @@ if {![dict size $moved]} {
       regexp {^M(\d+)-M(\d+)$} [dict get $routing_layers signal] -> bottom top
       for {set level $bottom} {$level <= $top} {incr level} {
         set layer M$level
+        if {![dict exists $slew_eco_wide $layer]} {
+          error "slew eco: slew_eco_wide gives no width multiple for $layer"
+        }
         set tech_layer [[ord::get_db_tech] findLayer $layer]
-        lappend widths $layer [expr {2.0 * [$tech_layer getWidth] / $dbu}]
+        lappend widths $layer [expr {[dict get $slew_eco_wide $layer] * [$tech_layer getWidth] / double($dbu)}]
       }
       create_ndr -name slew_wide -width $widths
+      puts "slew eco: rule slew_wide takes widths $widths um"
     }
     assign_ndr -ndr slew_wide -net [$net getName]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts [format "slew eco: %s would stand %.1f um from its point and is taken out; %s takes wires of twice the width" \
+    puts [format "slew eco: %s would stand %.1f um from its point and is taken out; %s takes the wide rule" \
       $name $away [$net getName]]
   }
   check_placement
