@@ -69,7 +69,11 @@ final layout, written out with clocks, uncertainties, derates, port delays
 and exceptions as numbers in ps and fF. The port delays keep the reference
 register that the final stage chose for the mean clock arrival. In ``func``
 the constraints leave ``scan_en`` free, as the final stage does, so the shift
-paths are timed at the functional clock too. The top's bounds from ``rst_n``
+paths are timed at the functional clock too. In ``shift`` the constraints hold
+``scan_en`` at 1, and OpenSTA passes no rising edge through a clock gate whose
+test enable is held at 1, so the reference is measured with the scan flops'
+``SE`` pins held at 1 in its place and the gated registers clocked; in the
+hand-off of run record 22 both modes of a level count from the same register. The top's bounds from ``rst_n``
 to ``feed_ready`` and from ``frst_n`` to ``hreadyout`` and ``hresp`` run
 through the asynchronous set of a reset synchronizer. OpenSTA times them only with
 ``sta_preset_clear_arcs_enabled`` set, which the top's SDC carries as a
