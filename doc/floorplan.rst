@@ -1005,7 +1005,10 @@ mends them on the routed and extracted database:
   middle of the group of sinks away from its driver if it has more. Where a
   macro or full rows keep the halfway buffer more than 12 um from its point,
   the buffer is taken out and the net is routed with wires of twice the
-  width instead, which halves their resistance.
+  width on M2 and M3 instead, which halves their resistance there. Wider
+  wires on M4 to M7 are left out: the kit forbids there a width that is an
+  even multiple of the minimum (M4.W.3 to M7.W.3) and a bend (M4.AUX.3 to
+  M7.AUX.3), which a via's pad of the minimum width on a wider wire makes.
 
 No other cell moves or changes. The new and moved cells are legalized with
 every other cell locked, and their nets and those of their neighbours within
