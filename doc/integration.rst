@@ -1961,8 +1961,9 @@ that the integrator should know.
      - typical-only views, so SRAM timing and power are estimates
    * - virus load
      - power, static drop and the clock-buffer sum at the steady-state virus
-       load with a toggling feed are those of run record 21, whose top is
-       not signed off; the clock-buffer sum on VSS, 1.70%, misses its 1.6%
+       load with a toggling feed are those of run records 21 and 22, whose
+       top is not signed off; the clock-buffer sum on VSS, 1.70%, misses its
+       1.6%
    * - clock buffers beside the SRAMs
      - the engine's share of the clock-buffer drop is 0.50% and 0.52% against its
        design target of 0.4%, and up to 58 ``BUFx6f`` of the top

@@ -19,9 +19,10 @@ signoff`` built both levels from an empty build folder, both levels give
 Since the tag the top's RTL has been repaired and frozen again at
 ``d2eab74``, and both levels count virus power over the workload's steady
 state. The top of that design is laid out but not signed off (run record
-21): its clock pins at TT and five data nets are over their slew limits, and
-the clock-buffer drop over both levels at the new load is 1.70% on VSS
-against 1.6%. Release 1.0 stays the signed-off design. The changes are these:
+22): the engine gives ``SIGNOFF PASS``, and the top passes every group but
+routing and DRC, which fail on one bend of a widened wire at a via, and the
+clock-buffer drop over both levels at the new load is 1.70% on VSS against
+1.6%. Release 1.0 stays the signed-off design. The changes are these:
 
 * After a core reset the reload carries the registers as they stand after the
   release, and an ``UPDATE`` pending at the reset or written in it merges with

@@ -233,3 +233,12 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 0 after both global routings
      - 0 router violations
      - engine as release 1.0; top die 417.74 x 419.58 um, 4,473 um² of its own cells
+   * - 22_top_wide_rule (both)
+     - both
+     - the hand-off's shift budgets count from the ``func`` reference, and flat timing passes in both modes; the slew stage's wide rule at three times the width on M4 to M7: ``make signoff`` at dbe78e7, engine ``SIGNOFF PASS``, top ``SIGNOFF FAIL`` on one bend at a via of ``net8570`` (3 rectangle-only router violations on M4, 2 markers of M4.AUX.3), 27 groups passing; clock-buffer sum 1.70% on VSS against 1.6%
+     - engine +12.0, top +10.1
+     - 0
+     - engine +3.9, top +1.1 (flat +1.1)
+     - 0 after both global routings
+     - top 3 router violations (rectangle-only, M4)
+     - engine as release 1.0; top die 417.74 x 419.58 um, 28,258 placed cells

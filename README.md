@@ -65,27 +65,38 @@ Closed:
   63.3 mW and 0.591% static IR against its 0.6% share (run record 21)
 - CI: 14 of 14 tests at `5f844a2` (the frozen RTL, with run record 21) in a
   fresh clone with an empty HOME, in 40 minutes beside the top's layout run
+- flat timing of both levels in shift mode: the hand-off's shift SDC now
+  measures its reference register with the clock gates passing the clock,
+  and counts the top's port budgets from the `func` reference; flat timing
+  passes in both modes on the build of run record 22, hold +1.1 ps at FF
+- the engine's sign-off at `dbe78e7`: `SIGNOFF PASS`, 28 groups (run
+  record 22)
+- CI: 14 of 14 tests at `dbe78e7` in a fresh clone with an empty HOME, in
+  34 minutes beside the slew stage's run; later commits change the slew
+  stage's settings, `signoff/pending`, documents and run records
 
 Open:
-- the top is not yet signed off. Its layout at the frozen RTL (run record
-  21) was finished from the slew stage (`flow/slew_eco.tcl`, `make
-  top-slew-eco`), which brought the worst clock pin at TT from 71.0 to
-  57.1 ps and left no data pin over its `max_transition`. On that build
-  (`make signoff` at `5d19477`) the engine gives `SIGNOFF PASS` and the top
-  passes every clocks and electrical item, but gives `SIGNOFF FAIL` on DRC:
-  the stage's wires of twice the width break M4.W.3 (no M4 width an even
-  multiple of the minimum) in 8 places (run record 21, section The slew
-  stage's build). Setup +10.1 ps at SS and hold +1.1 ps at FF. Flat timing
-  of both levels misses hold in shift mode at FF by 0.14 ps, from
-  `feed_lane_b[12]` into `u_feed/input_lane_b[12]`
+- the top is not yet signed off. `make signoff` at `dbe78e7` (run record 22)
+  ran on the build whose slew stage (`flow/slew_eco.tcl`, `make
+  top-slew-eco`) widened three one-sink nets to twice the minimum width on
+  M2 and M3 and three times it on M4 to M7. The engine gives `SIGNOFF PASS`;
+  the top passes 27 groups, clocks and electrical among them, with setup
+  +10.1 ps at SS, hold +1.1 ps at FF and the worst clock pin at 57.1 ps, and
+  gives `SIGNOFF FAIL` on one bend where a widened wire of `net8570` meets a
+  via's pad: 3 rectangle-only violations of the router on M4 and 2 markers of
+  M4.AUX.3 ("M4 may not bend"), both now rows of `signoff/pending`. The
+  committed settings widen M2 and M3 alone; a run of the stage with them, in
+  a scratch folder, left 3 rectangle-only violations on M3 on the same net and
+  one data pin 1.06 ps over its 320 ps `max_transition`, and was not used
 - the clock-buffer drop over both levels at the steady-state virus load:
-  1.52% on VDD and 1.70% on VSS against 1.6% (`make check-clock-ir` on that
-  build); VSS misses at engines 1 and 4, and meeting it needs a change of the
-  top's grid or bump plan. The top's static IR there is 1.028% and 1.179%
-  against 1.8%, its power 391.7 mW
-- the hand-off of the repaired design
-- the rows of `signoff/pending`: the clock-buffer sum on VSS and the
-  engine's share of it
+  1.52% on VDD and 1.70% on VSS against 1.6% (`make check-clock-ir`, run
+  records 21 and 22); VSS misses at engines 1 and 4, and meeting it needs a
+  change of the top's grid or bump plan. The top's static IR there is 1.028%
+  and 1.179% against 1.8%, its power 391.7 mW
+- the hand-off of the repaired design: `make handoff` ran at `dbe78e7` on
+  the build above, which is not signed off, so it is not released
+- the rows of `signoff/pending`: the bend of the slew stage's wide rule
+  (routing and DRC), the clock-buffer sum on VSS and the engine's share of it
 - the top's build does not repeat exactly: its detailed placement mirrored 3
   of 23,635 instances otherwise than in run record 19, so its later stages
   differ slightly (run record 20)
