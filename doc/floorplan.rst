@@ -1004,11 +1004,12 @@ mends them on the routed and extracted database:
   gets a ``BUFx4`` halfway along it if it has one or two sinks, or in the
   middle of the group of sinks away from its driver if it has more. Where a
   macro or full rows keep the halfway buffer more than 12 um from its point,
-  the buffer is taken out and the net is routed with wires of twice the
-  width on M2 and M3 instead, which halves their resistance there. Wider
-  wires on M4 to M7 are left out: the kit forbids there a width that is an
-  even multiple of the minimum (M4.W.3 to M7.W.3) and a bend (M4.AUX.3 to
-  M7.AUX.3), which a via's pad of the minimum width on a wider wire makes.
+  the buffer is taken out and the net is routed with wider wires instead:
+  twice the minimum width on M2 and M3, which halves their resistance, and
+  three times it on M4 to M7, where the kit forbids a width that is an even
+  multiple of the minimum (M4.W.3 to M7.W.3). The kit also forbids a bend on
+  M4 to M7 (M4.AUX.3 to M7.AUX.3), and a via whose pad reaches past the end
+  of a wide wire makes one: the build of run record 22 has one such bend.
 
 No other cell moves or changes. The new and moved cells are legalized with
 every other cell locked, and their nets and those of their neighbours within

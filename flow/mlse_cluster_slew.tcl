@@ -17,10 +17,7 @@ set slew_eco_distance 12
 
 # Multiples of each layer's minimum width for a net that takes the wide rule.
 # The kit's rules M4.W.3 to M7.W.3 forbid an even multiple of the minimum width
-# on M4 to M7, and M4.AUX.3 to M7.AUX.3 forbid a bend there; a via's pad of the
-# minimum width on a wider wire makes one. M2 and M3 have neither rule. In run
-# record 21, twice the width on every layer left 8 markers of M4.W.3 on one net;
-# in run record 22, three times it on M4 to M7 left a bend at a via (M4.AUX.3,
-# and the router's rectangle-only rule) at (271.39, 31.31) um. The nets' long
-# runs lie on M2 and M3, so only those layers are widened
-set slew_eco_wide {M2 2 M3 2 M4 1 M5 1 M6 1 M7 1}
+# on M4 to M7, so those layers take three times it; M2 and M3 have no such rule
+# and take twice it. In run record 21, twice the width on every layer left 8
+# markers of M4.W.3 on one net
+set slew_eco_wide {M2 2 M3 2 M4 3 M5 3 M6 3 M7 3}

@@ -92,12 +92,26 @@ sign-off had found there and more.
      - not run
      - worst clock pin 57.1 ps; ``wire8479/A`` 321.06 ps against 320 ps;
        setup +10.1 ps, hold +1.1 ps
+   * - 3 on M2 to M7
+     - scratch folder, 8 threads, about 53 minutes
+     - 3 rectangle-only violations on M4, ``net8570``, at the same place as
+       with ``5fe57c4``'s multiples
+     - not run
+     - worst clock pin 57.1 ps, no data pin over; setup +10.1 ps, hold +1.1 ps
 
-Where a wire of the rule meets a via whose pad has another width, their
-union bends. The kit forbids a bend on M4 to M7 (M4.AUX.3 to M7.AUX.3), and
-its technology LEF makes M2 to M7 rectangle-only, which the router reports
-and sign-off's routing group fails. With twice the width on every layer no
-bend was found, but M4 to M7 forbid an even multiple of the minimum width.
+At (271.38, 31.31) um the router joins an M3 piece and an M5 piece of
+``net8570`` by an M4 piece 15 nm long, with a V3 and a V4 stacked on it. The
+wide wire ends 36 nm past its end points, at x = 271.392 um, and a via's M4
+pad reaches 271.405 um, 24 nm high, so their union bends. The kit forbids a
+bend on M4 to M7 (M4.AUX.3 to M7.AUX.3), and its technology LEF makes M2 to
+M7 rectangle-only, which the router reports and sign-off's routing group
+fails. The run with the width widened on M2 and M3 alone made such a bend on
+M3. With twice the width on every layer (trial C) no bend was found, but M4
+to M7 forbid an even multiple of the minimum width. The committed settings
+are ``5fe57c4``'s, which built the layout signed off below. A rule whose own
+vias have pads as wide as its wires, or a repeater placed where the rows have
+room along the net's routed path, would take the wide rule's bends away; the
+stage has neither yet.
 
 Sign-off of the build with three times the width on M4 to M7
 ------------------------------------------------------------

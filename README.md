@@ -84,10 +84,10 @@ Open:
   +10.1 ps at SS, hold +1.1 ps at FF and the worst clock pin at 57.1 ps, and
   gives `SIGNOFF FAIL` on one bend where a widened wire of `net8570` meets a
   via's pad: 3 rectangle-only violations of the router on M4 and 2 markers of
-  M4.AUX.3 ("M4 may not bend"), both now rows of `signoff/pending`. The
-  committed settings widen M2 and M3 alone; a run of the stage with them, in
-  a scratch folder, left 3 rectangle-only violations on M3 on the same net and
-  one data pin 1.06 ps over its 320 ps `max_transition`, and was not used
+  M4.AUX.3 ("M4 may not bend"), both now rows of `signoff/pending`. Runs of
+  the stage with the width widened on M2 and M3 alone, or three times on
+  every layer, left such a bend too (run record 22); the committed settings
+  are those of the build signed off
 - the clock-buffer drop over both levels at the steady-state virus load:
   1.52% on VDD and 1.70% on VSS against 1.6% (`make check-clock-ir`, run
   records 21 and 22); VSS misses at engines 1 and 4, and meeting it needs a
