@@ -64,8 +64,11 @@ The kit's deck was also run, as a probe of this record and not as a check of
 the project, on the 10 um windows that hold an M4 to M7 wire of the three
 nets (15 windows, layers M3 to M7 only), and on those that hold an M2 or M3
 wire (74 windows, layers M2 to M3 only), with the rules that sign-off counts
-as stock left out. On run record 21's trial C it found the markers that
-sign-off had found there and more.
+as stock left out. The windows follow the routes of the build with
+``5fe57c4``'s multiples. On run record 21's trial C the probe found sign-off's
+M4.W.3 markers at (271.43, 49.12) and (271.90, 49.12) um among its own; the
+windows miss some of trial C's routes, such as sign-off's marker at
+(271.71, 27.95) um.
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +120,8 @@ Sign-off of the build with three times the width on M4 to M7
 ------------------------------------------------------------
 
 ``make signoff`` at ``dbe78e7`` ran on the build folder after ``make
-top-slew-eco`` at ``5fe57c4`` (the slew stage's settings are the only
-difference). It reused every stage up to the top's ECO stage, ran the slew
+top-slew-eco`` at ``5fe57c4``, whose flow differs from ``dbe78e7``'s only in
+the hand-off SDC script. It reused every stage up to the top's ECO stage, ran the slew
 stage's result through the top's final stage, and exited 1:
 
 .. code-block:: text
@@ -147,8 +150,8 @@ stage's result through the top's final stage, and exited 1:
 The top's figures in that run: setup +10.1 ps at SS, hold +1.1 ps at FF,
 clock pin slew 57.1 ps at TT, port skew 52.0 ps against 55.6 ps, power
 391.7 mW at TT, static IR 1.179% on VSS, 28,258 placed cells. The power,
-the IR and the clock-buffer sum are those of run record 21, since the slew
-stage changes 13 cells of the top. ``--record`` wrote the top's figures into
+the IR and the clock-buffer sum equal those of run record 21; the slew stage
+places 13 cells of the top. ``--record`` wrote the top's figures into
 ``runs/signoff.csv``; they are not committed, since the run failed, and the
 file keeps release 1.0's. The pending row for M4.W.3 was removed.
 
