@@ -72,8 +72,8 @@ Closed:
 - the engine's sign-off at `dbe78e7`: `SIGNOFF PASS`, 28 groups (run
   record 22)
 - CI: 14 of 14 tests at `dbe78e7` in a fresh clone with an empty HOME, in
-  34 minutes beside the slew stage's run; later commits change the slew
-  stage's settings, `signoff/pending`, documents and run records
+  34 minutes beside the slew stage's run, and again at `21ab374` (with run
+  record 22 and the pending rows) in 31 minutes
 
 Open:
 - the top is not yet signed off. `make signoff` at `dbe78e7` (run record 22)
