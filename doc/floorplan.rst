@@ -574,7 +574,7 @@ netlist run whose activity is counted. A round takes exactly 512 cycles when no
 slot stands idle, and the run fails if any round of the window takes another
 count.
 
-.. list-table:: Workload run at N = 6 and 1.111 ns
+.. list-table:: Workload run at N = 6 and 1.111 ns, bench of run record 23
    :header-rows: 1
 
    * - span
@@ -583,12 +583,16 @@ count.
      - cycles
    * - whole run
      - 0 to 2,640
-     - 0 to 7,256.5
-     - 6,531
+     - 0 to 7,252.1
+     - 6,527
    * - counted window, five rounds
      - 1,032 to 2,472
-     - 1,867.035 to 4,711.195
+     - 1,853.703 to 4,697.863
      - 2,560
+
+The sign-off runs of run records 21 and 22 counted the same five rounds with
+the bench of that time, whose power-up took 12 cycles longer, from 1,867.035 ns
+to 4,711.195 ns.
 
 In each round the feed accepts 288 beats in 512 cycles, one on each cycle for
 about 290 cycles and then none until the window buffers free, so every feed

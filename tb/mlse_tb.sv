@@ -565,6 +565,24 @@ module mlse_tb;
       fail("a bus output changed between fclk edges");
   end
 
+  // READY before feed_ready
+  //
+  // feed_ready first rises after a core reset only once the fabric has taken READY, and READY
+  // then reads 1 until the next core reset, except while the mirror is refreshed after a fabric
+  // reset, which a read whose address phase ends at the seventh fclk edge after frst_n rises or
+  // later no longer sees (Interface, STATUS fields and Resets). Every STATUS read that ends OKAY
+  // is judged here
+  task automatic judge_ready_read(input realtime accept_time, input logic [31:0] value);
+    bit after_rise;
+    bit fabric_refresh;
+    after_rise = rst_rise_time > rst_fall_time && first_rise_time > rst_rise_time && accept_time > first_rise_time;
+    fabric_refresh = frst_fall_time >= 0.0 && accept_time >= frst_fall_time &&
+                     (frst_rise_time < frst_fall_time || accept_time < frst_rise_time + 7.0 * FCLK_PERIOD);
+    if (after_rise && !fabric_refresh && (value[2] !== 1'b1 || value[0] !== 1'b0))
+      fail($sformatf("STATUS 0x%08h without READY in a read accepted at %0.3f ns, %0.3f ns after feed_ready first rose after the core reset",
+                     value, accept_time, accept_time - first_rise_time));
+  endtask
+
   // bus monitor
   //
   // the subordinate inserts no wait state, and answers ERROR only to a transfer
@@ -709,6 +727,9 @@ module mlse_tb;
           op_error[data_index] = op_select[data_index] && hresp === 1'b1;
           if (!op_write[data_index] && op_select[data_index] && !op_error[data_index] && $isunknown(hrdata))
             fail($sformatf("hrdata unknown on a read of 0x%02h", op_address[data_index]));
+          if (!op_write[data_index] && op_select[data_index] && !op_error[data_index] &&
+              {op_address[data_index][4:2], 2'b00} == ADDR_STATUS)
+            judge_ready_read(op_accept_time[data_index], hrdata);
           done++;
         end
         data_index = address_index;
@@ -936,6 +957,43 @@ module mlse_tb;
              first_rise_time - from_time, int'((first_rise_time - from_time) / clk_period), bound);
   endtask
 
+  // STATUS read in every fclk cycle but one in three from the release until a read follows the
+  // first rise of feed_ready, so that a rise before the fabric has taken READY shows; the read
+  // after the rise must come within three fclk cycles of it
+  task automatic poll_ready_rise(input realtime from_time, input real bound, input string what);
+    realtime first_ready;
+    realtime first_after;
+    realtime limit;
+    first_ready = -1.0;
+    first_after = -1.0;
+    limit = from_time + bound + 4.0 * FCLK_PERIOD;
+    while (first_after < 0.0 && $realtime <= limit) begin
+      op_clear();
+      for (int i = 0; i < 8; i++) op_add(1'b0, ADDR_STATUS, 32'h0);
+      ahb_run();
+      for (int i = 0; i < 8; i++) begin
+        if (op_error[i]) fail($sformatf("%s: STATUS read answered ERROR", what));
+        else check_read(op_address[i], op_rdata[i], what);
+        if (op_rdata[i][2] === 1'b1 && first_ready < 0.0) first_ready = op_accept_time[i];
+        if (first_rise_time > from_time && op_accept_time[i] > first_rise_time && first_after < 0.0)
+          first_after = op_accept_time[i];
+      end
+    end
+    if (first_after < 0.0) begin
+      fail($sformatf("%s: no STATUS read followed the rise of feed_ready", what));
+    end else begin
+      if (first_after - first_rise_time > 3.0 * FCLK_PERIOD)
+        fail($sformatf("%s: the first STATUS read after the rise of feed_ready came %0.3f ns after it", what,
+                       first_after - first_rise_time));
+      if (first_ready < 0.0)
+        $display("INFO %s: READY not read 1 by the first read after feed_ready rose %0.3f ns after release", what,
+                 first_rise_time - from_time);
+      else
+        $display("INFO %s: READY first read 1 in a read accepted %0.3f ns after release, feed_ready rose %0.3f ns after release",
+                 what, first_ready - from_time, first_rise_time - from_time);
+    end
+  endtask
+
   task automatic check_all_registers(input string context_text);
     op_clear();
     for (int i = 0; i < 8; i++) op_add(1'b0, 5'(4 * i), 32'h0);
@@ -978,7 +1036,10 @@ module mlse_tb;
     @(posedge clk);
     #(clk_period * 0.6);
     core_reset_rise();
-    check_ready_rise(rst_rise_time, 120.0 * clk_period + 8.0 * FCLK_PERIOD, "power-up");
+    fork
+      check_ready_rise(rst_rise_time, 120.0 * clk_period + 8.0 * FCLK_PERIOD, "power-up");
+      poll_ready_rise(rst_rise_time, 120.0 * clk_period + 8.0 * FCLK_PERIOD, "power-up");
+    join
     // APPLYING may still show in the first mirrored copy after READY
     wait_status(32'h5, 32'h4, 2000.0, "READY after power-up", status);
     wait_settled(status);

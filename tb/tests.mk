@@ -2,7 +2,7 @@ VERIF := build/verif
 IVERILOG := iverilog -g2012
 MACRO_MODELS := tb/macros/fakeram7_256x32.sv tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_128x64.sv
 
-.PHONY: coverage reset-x reset-x-bad reset-x-gates common-delay common-delay-bad
+.PHONY: coverage reset-x reset-x-bad reset-x-gates common-delay common-delay-bad bench-faults bench-faults-bad
 
 # line and branch coverage of both levels by the sign-off command
 coverage:
@@ -90,3 +90,19 @@ common-delay:
 common-delay-bad:
 	@if $(call common_delay,$(ONE_LANE_DELAY)); then echo "common_delay passed a delay on one lane"; exit 1; fi
 	@echo "common_delay failed on a delay on one lane, as intended"
+
+# one-line faults in the RTL that the bench must catch, each built and played in a copy of the RTL
+# beside the RTL as it stands; with a change of a comment alone the check must fail
+BENCH_FAULTS := $(VERIF)/bench_faults
+
+bench-faults:
+	@python3 tb/bench_faults.py $(BENCH_FAULTS)/listed
+
+bench-faults-bad:
+	@mkdir -p $(BENCH_FAULTS)
+	@if python3 tb/bench_faults.py $(BENCH_FAULTS)/no_op --no-op > $(BENCH_FAULTS)/no_op.txt 2>&1; then \
+	  cat $(BENCH_FAULTS)/no_op.txt; echo "bench_faults passed on a change of a comment alone"; exit 1; fi
+	@cat $(BENCH_FAULTS)/no_op.txt
+	@grep -q "^FAIL bench_faults: comment_only not caught with the expected message$$" $(BENCH_FAULTS)/no_op.txt \
+	  || { echo "bench_faults failed on a change of a comment alone, but for another reason"; exit 1; }
+	@echo "bench_faults failed on a change that no run can show, as intended"
