@@ -242,3 +242,12 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 0 after both global routings
      - top 3 router violations (rectangle-only, M4)
      - engine as release 1.0; top die 417.74 x 419.58 um, 28,258 placed cells
+   * - 23_bench_faults (function)
+     - both
+     - bench only, no layout: every ``STATUS`` read after ``feed_ready`` first rises after a core reset must show ``READY``; ``make bench-faults`` catches both one-line faults in 12 of 12 runs each; function groups of both levels pass at 77eb0bd
+     - as run 22
+     - as run 22
+     - as run 22
+     - as run 22
+     - as run 22
+     - as run 22

@@ -570,7 +570,7 @@ module mlse_tb;
   // feed_ready first rises after a core reset only once the fabric has taken READY, and READY
   // then reads 1 until the next core reset, except while the mirror is refreshed after a fabric
   // reset, which a read whose address phase ends at the seventh fclk edge after frst_n rises or
-  // later no longer sees (Interface, STATUS fields and Resets). Every STATUS read that ends OKAY
+  // later no longer sees (Interface, Register map and Resets). Every STATUS read that ends OKAY
   // is judged here
   task automatic judge_ready_read(input realtime accept_time, input logic [31:0] value);
     bit after_rise;

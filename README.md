@@ -74,6 +74,13 @@ Closed:
 - CI: 14 of 14 tests at `dbe78e7` in a fresh clone with an empty HOME, in
   34 minutes beside the slew stage's run, and again at `21ab374` (with run
   record 22 and the pending rows) in 31 minutes
+- the bench judges every `STATUS` read after `feed_ready` first rises
+  after a core reset, which must show `READY`; `make bench-faults` shows it
+  catching two one-line faults that let `feed_ready` rise before the fabric
+  has taken `READY`, each in 12 of 12 runs, which passed every test before
+  (run record 23). The bench's power-up is 12 cycles shorter, so the
+  steady-state power window moved; the power and IR figures of run records
+  21 and 22 were counted over the old window
 
 Open:
 - the top is not yet signed off. `make signoff` at `dbe78e7` (run record 22)
@@ -114,9 +121,9 @@ ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 The test command is `bash .ci/run`. It runs the model's tests, checks that the
 cases are current, runs `signoff` on both levels for the lock, the design
-description, the bench, mutants and coverage, runs the four-state reset check
-and the order-limit probe (which also holds the throughput goal) with their
-bad-input twins, places the engine, runs the early sign-off on the placed
+description, the bench, mutants and coverage, runs the bench on one-line
+faults that it must catch, the four-state reset check and the order-limit
+probe (which also holds the throughput goal), each with its bad-input twin, places the engine, runs the early sign-off on the placed
 engine and on the top's netlist, and checks the floorplan and scan targets,
 including a run on a deliberately turned macro that must fail. The goals of
 the sign-off configuration need the layout's die area, so CI leaves that group
@@ -134,6 +141,7 @@ its 14 tests passed in 23 minutes, beside the engine's build.
 | `check-targets-engine`, `check-targets-cluster`, `check-clock-ir`, `ir-maps`, `clock-drivers`, `virus-load`, `top-outline` | own layout checks, IR maps and hand-off figures, each check with a `-bad` twin |
 | `scan-shift-engine`, `scan-shift-cluster`, `scan-shift-bad`, `flat-timing`, `flat-timing-bad` | own netlist checks |
 | `reset-x`, `reset-x-bad`, `reset-x-gates`, `coverage` | four-state reset check on RTL and netlists, coverage by the sign-off command |
+| `bench-faults`, `bench-faults-bad` | the bench on copies of the RTL with listed one-line faults, each of which a run must catch, and on the RTL as it stands |
 | `order-limit`, `order-limit-bad` | the bench with a probe of the windows in flight and the column rule |
 | `bump-sources`, `check-bump-sources` | the top's bump feed points for sign-off, from its floorplan |
 | `cases`, `check-cases` | regenerate the test cases, or check they are current |
