@@ -81,6 +81,9 @@ Closed:
   (run record 23). The bench's power-up is 12 cycles shorter, so the
   steady-state power window moved; the power and IR figures of run records
   21 and 22 were counted over the old window
+- CI: 16 of 16 tests at `77eb0bd` (the bench's check and `make
+  bench-faults`) in a fresh clone with an empty HOME, in 29 minutes, and
+  again at `b4da0be` (run record 23) in 31 minutes
 
 Open:
 - the top is not yet signed off. `make signoff` at `dbe78e7` (run record 22)
@@ -127,8 +130,8 @@ probe (which also holds the throughput goal), each with its bad-input twin, plac
 engine and on the top's netlist, and checks the floorplan and scan targets,
 including a run on a deliberately turned macro that must fail. The goals of
 the sign-off configuration need the layout's die area, so CI leaves that group
-to the sign-off runs. In a fresh clone of commit `6743d9c`, with an empty HOME,
-its 14 tests passed in 23 minutes, beside the engine's build.
+to the sign-off runs. In a fresh clone of commit `b4da0be`, with an empty HOME,
+its 16 tests passed in 31 minutes.
 
 | make target | what it builds |
 |---|---|
