@@ -58,6 +58,8 @@ module mlse_update_send (
     end
   end
 
-  assign update_busy = pending | (req & ~ack_sync);
+  // busy from the cycle a request is seen until its word is taken: an update from its write, a
+  // reload from the end of the core reset, both also while start waits for req and ack to be low
+  assign update_busy = pending | (need_taps_sync & ~core_in_reset) | (req & ~ack_sync);
 
 endmodule

@@ -42,6 +42,14 @@ FAULTS = [
         "new": "ready <= 1'b1;",
         "message": r"without READY in a read accepted",
     },
+    {
+        "name": "update_busy_without_reload",
+        "file": "rtl/mlse_update_send.sv",
+        "line": 63,
+        "old": "assign update_busy = pending | (need_taps_sync & ~core_in_reset) | (req & ~ack_sync);",
+        "new": "assign update_busy = pending | (req & ~ack_sync);",
+        "message": r"with UPDATE_BUSY in a read accepted .* with no UPDATE write or reset between",
+    },
 ]
 
 # a change of a comment alone, which no run can show

@@ -583,6 +583,45 @@ module mlse_tb;
                      value, accept_time, accept_time - first_rise_time));
   endtask
 
+  // UPDATE_BUSY from request to take
+  //
+  // UPDATE_BUSY is 1 from the request of an update or of the reload after a core reset until its
+  // word is taken, and once it reads 0 every word requested has been taken (Interface, STATUS
+  // fields and Updates). So with no UPDATE write and no reset between, a STATUS read with
+  // CORE_RESET 0 and UPDATE_BUSY 0 is never followed by one with UPDATE_BUSY 1. A read with
+  // CORE_RESET 1, rst_n or frst_n low, and the mirror refresh after a fabric reset each start
+  // the judgement again. Every STATUS read that ends OKAY is judged here
+  realtime busy_zero_time = -1.0;
+  logic [31:0] busy_zero_value = '0;
+
+  task automatic judge_busy_read(input realtime accept_time, input logic [31:0] value);
+    bit fabric_refresh;
+    fabric_refresh = frst_fall_time >= 0.0 && accept_time >= frst_fall_time &&
+                     (frst_rise_time < frst_fall_time || accept_time < frst_rise_time + 7.0 * FCLK_PERIOD);
+    if (busy_zero_time >= 0.0 && (rst_n !== 1'b1 || frst_n !== 1'b1 || rst_fall_time > busy_zero_time ||
+                                  frst_fall_time > busy_zero_time))
+      busy_zero_time = -1.0;
+    if (value[0] !== 1'b0 || fabric_refresh) begin
+      busy_zero_time = -1.0;
+    end else if (value[1] === 1'b1) begin
+      if (busy_zero_time >= 0.0)
+        fail($sformatf("STATUS 0x%08h with UPDATE_BUSY in a read accepted at %0.3f ns, after 0x%08h at %0.3f ns with no UPDATE write or reset between",
+                       value, accept_time, busy_zero_value, busy_zero_time));
+      busy_zero_time = -1.0;
+    end else if (busy_zero_time < 0.0) begin
+      busy_zero_time = accept_time;
+      busy_zero_value = value;
+    end
+  endtask
+
+  // a CTRL write that writes UPDATE as 1 starts the judgement again
+  task automatic judge_busy_write(input logic [4:0] address, input logic [31:0] data, input logic [2:0] size);
+    logic [31:0] written;
+    written = lane_merge(32'h0, data, address, size);
+    if ({address[4:2], 2'b00} == ADDR_CTRL && written[0])
+      busy_zero_time = -1.0;
+  endtask
+
   // bus monitor
   //
   // the subordinate inserts no wait state, and answers ERROR only to a transfer
@@ -729,7 +768,12 @@ module mlse_tb;
             fail($sformatf("hrdata unknown on a read of 0x%02h", op_address[data_index]));
           if (!op_write[data_index] && op_select[data_index] && !op_error[data_index] &&
               {op_address[data_index][4:2], 2'b00} == ADDR_STATUS)
-            judge_ready_read(op_accept_time[data_index], hrdata);
+            begin
+              judge_ready_read(op_accept_time[data_index], hrdata);
+              judge_busy_read(op_accept_time[data_index], hrdata);
+            end
+          if (op_write[data_index] && op_select[data_index] && op_trans[data_index][1])
+            judge_busy_write(op_address[data_index], op_wdata[data_index], op_size[data_index]);
           done++;
         end
         data_index = address_index;
@@ -1892,6 +1936,55 @@ module mlse_tb;
     restart_lists();
   endtask
 
+  // core resets of 16 to 23 fclk cycles with no update pending, and STATUS read in every fclk
+  // cycle from four cycles before the release until READY reads 1; the bus monitor judges
+  // UPDATE_BUSY in every read, and each reset must show it at 1 before READY
+  task automatic busy_after_core_resets(input int resets);
+    logic [31:0] status;
+    for (int k = 0; k < resets; k++) begin
+      int held;
+      int ready_read;
+      int busy_reads;
+      wait_settled(status);
+      if (status != STATUS_AFTER_RELOAD)
+        fail($sformatf("STATUS 0x%08h before reset %0d of the UPDATE_BUSY sequence", status, k));
+      held = pick(16, 23);
+      @(posedge fclk);
+      #(FCLK_PERIOD * pick(5, 95) / 100.0);
+      op_clear();
+      for (int i = 0; i < 200; i++) op_add(1'b0, ADDR_STATUS, 32'h0);
+      fork
+        begin
+          core_reset_fall();
+          @(negedge clk);
+          restart_lists();
+          #(held * FCLK_PERIOD - ($realtime - rst_fall_time));
+          core_reset_rise();
+        end
+        begin
+          wait_fclk(held - 4);
+          ahb_run();
+        end
+      join
+      ready_read = -1;
+      busy_reads = 0;
+      for (int i = 0; i < op_total; i++) begin
+        if (op_error[i]) fail($sformatf("UPDATE_BUSY sequence %0d: STATUS read answered ERROR", k));
+        else check_read(op_address[i], op_rdata[i], "UPDATE_BUSY sequence");
+        if (op_accept_time[i] >= rst_rise_time && !op_rdata[i][0] && op_rdata[i][1] && ready_read < 0) busy_reads++;
+        if (op_rdata[i][2] && ready_read < 0) ready_read = i;
+      end
+      if (op_accept_time[0] >= rst_rise_time)
+        fail($sformatf("UPDATE_BUSY sequence %0d: the first read came after the release", k));
+      if (ready_read < 0)
+        fail($sformatf("UPDATE_BUSY sequence %0d: READY not read 1 in %0d reads", k, op_total));
+      else if (busy_reads == 0)
+        fail($sformatf("UPDATE_BUSY sequence %0d: UPDATE_BUSY never read 1 before READY", k));
+      $display("INFO UPDATE_BUSY sequence %0d: reset of %0d fclk cycles, UPDATE_BUSY read 1 in %0d reads, READY first read 1 %0.3f ns after release",
+               k, held, busy_reads, ready_read < 0 ? -1.0 : op_accept_time[ready_read] - rst_rise_time);
+    end
+  endtask
+
   task automatic run_core_reset();
     logic [7:0] generation;
     logic [31:0] status;
@@ -1940,6 +2033,7 @@ module mlse_tb;
     wait_all_outputs();
     print_latency();
     reset_sweep();
+    busy_after_core_resets(8);
     finish_run();
   endtask
 
