@@ -439,7 +439,9 @@ stream runs at 0.75 ``N`` pairs per cycle, 4.5 at ``N`` = 6. A stream of
 pairs per cycle at ``N`` = 6 while the smaller of the two deskew delays is
 below 8. With both delays 8 or more, these lengths and up to two lengths
 below each (cluster specification, Window cutting) cancel their last window,
-which keeps its number, so they run at the rate of one window more.
+which keeps its number. They run at the rate of one window more where
+``k + 1`` and ``2 N`` have a common factor, and at the rate of ``k`` windows
+where they have none (cluster specification, Rates and latency).
 
 .. list-table::
    :header-rows: 1
@@ -459,11 +461,11 @@ which keeps its number, so they run at the rate of one window more.
    * - 4
      - 736
      - 4.313
-     - 3.450
+     - 4.313
    * - 10
      - 1,888
      - 4.425
-     - 4.023
+     - 4.425
    * - continuous
      -
      - 4.500
@@ -472,8 +474,9 @@ which keeps its number, so they run at the rate of one window more.
 Eight pairs more than such a length cost a whole window more, so a stream of
 168 pairs runs at 1.97 pairs per cycle. Streams of 12,656 pairs or more run at
 4.425 pairs per cycle or more, within 2% of the continuous rate, while the
-smaller delay is below 8. With both delays 8 or more the lengths that cancel a
-window run slightly lower, 12,832 pairs at 4.423 for example. When blocks of the
+smaller delay is below 8. With both delays 8 or more, a length that cancels a
+window and runs at the rate of one window more runs slightly lower, 12,832
+pairs at 4.423 for example. When blocks of the
 equalizer follow each other without a gap, they are best fed as one stream,
 and ``feed_start`` is set only where the samples are not contiguous.
 

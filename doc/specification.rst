@@ -304,11 +304,13 @@ With ``min(Da, Db)`` below 8 no window is cancelled, and streams of
 ``192k - 32`` pairs fill their windows exactly and run at ``6 - 1/k`` pairs per
 cycle at N = 8, so 5.9 is reached from 1,888 pairs at those lengths and for
 every length from about 12,700 pairs. With both delays 8 or more, the lengths
-listed in Window cutting cancel a window and run at
-``N * M / (256 * (ceil((M + 32) / 192) + 1))``, 1,888 pairs at 5.36 at N = 8
-for example. The rate holds for streams ended by ``feed_start`` and by a
-flush. The dealer sends the next stream's lead beats during the last pad beats
-of the old stream's window, so it spends ``24 W + 4`` cycles on a stream of
+listed in Window cutting cancel a window. With ``K = ceil((M + 32) / 192)``,
+they run at ``N * M / (256 * (K + 1))`` where ``K + 1`` and ``2N`` have a
+common factor, and at the formula's rate where they have none: 928 pairs at
+4.83 and 1,888 pairs at 5.9 at N = 8, for example. The rate holds for streams
+ended by ``feed_start`` and by a flush. The dealer sends the next stream's
+lead beats during the last pad beats of the old stream's window, so it spends
+``24 W + 4`` cycles on a stream of
 ``W`` windows when the next one waits, less than the ``256 W / N`` cycles of
 engine time for N up to 8. The feed FIFO holds 12 beats, which keeps the next
 stream's beats while a flush-ended stream's end is still being decided. The equalizer's
@@ -316,11 +318,13 @@ block length therefore decides whether ``feed_start`` at every block is
 affordable. The latency bound below assumes an offered load within the rate of
 the stream length in use.
 
-A cancelled window keeps its number, so the engine it names gets no window on
-that turn. Where every stream ends with a cancelled window, the kept windows
-fall on a subset of the engines and the rate is below the formula. For example,
-streams of 160 pairs with both lane delays at 32 cancel their second window, so
-at N = 6 the kept windows fall on engines 0, 2 and 4 only and the rate is
+A cancelled window keeps its number, so the slot it names gets no window on
+that turn, and a stream that ends with one takes ``K + 1`` numbers. Only where
+``K + 1`` and ``2N`` have a common factor do the cancelled numbers fall on a
+subset of the ``2N`` slots, so that the kept windows fall on the others and the
+rate is below the formula. For example, streams of 160 pairs with both lane
+delays at 32 cancel their second window, so at N = 6 the kept windows fall on
+engines 0, 2 and 4 only and the rate is
 1.875 pairs per cycle, half of the formula's 3.75. Giving the number back
 would keep every engine busy, but the engine alternates its slots over
 cancelled windows too, so the next window would wait for a slot that is still
