@@ -1008,12 +1008,18 @@ mends them on the routed and extracted database:
   gets a ``BUFx4`` halfway along it if it has one or two sinks, or in the
   middle of the group of sinks away from its driver if it has more. Where a
   macro or full rows keep the halfway buffer more than 12 um from its point,
-  the buffer is taken out and the net is routed with wider wires instead:
+  it is tried at up to eight points of the net's routed path outside the
+  macros, at least 4 um apart, whose distance from the driver along the
+  wire lies within a quarter of the path's length of its middle, nearest
+  the middle first, each legalized with every other cell locked, and stays
+  at the first where it lands within 12 um. Where it lands farther from
+  each, it is taken out and the net is routed with wider wires instead:
   twice the minimum width on M2 and M3, which halves their resistance, and
   three times it on M4 to M7, where the kit forbids a width that is an even
   multiple of the minimum (M4.W.3 to M7.W.3). The kit also forbids a bend on
   M4 to M7 (M4.AUX.3 to M7.AUX.3), and a via whose pad reaches past the end
-  of a wide wire makes one: the build of run record 22 has one such bend.
+  of a wide wire makes one: the build of run record 22, whose stage had no
+  search along the path, has one such bend.
 
 No other cell moves or changes. The new and moved cells are legalized with
 every other cell locked, and their nets and those of their neighbours within

@@ -14,10 +14,12 @@
 #
 # A signal net with a pin within 5% of its max_transition at any corner:
 # - with one or two sinks, a buffer halfway between the driver and the middle
-#   of the sinks drives them, or,
-#   where a macro or full rows keep the buffer more than slew_eco_distance
-#   from that point, the net takes wider wires instead, at the multiples of
-#   the minimum width that slew_eco_wide gives for each layer;
+#   of the sinks drives them; where a macro or full rows keep the buffer more
+#   than slew_eco_distance from that point, it is tried at points of the net's
+#   routed path, nearest the middle of the path's length first, and where it
+#   lands more than slew_eco_distance from each of them the net takes wider
+#   wires instead, at the multiples of the minimum width that slew_eco_wide
+#   gives for each layer;
 # - with more, the group of sinks away from the driver (parted as above, or
 #   else the far half) goes to a buffer in their middle, driven from the net.
 #
@@ -188,6 +190,172 @@ proc place_at_sinks {iterm distance} {
   return $away
 }
 
+# the point of a set, as a dict of "x y" keys, nearest a location
+proc nearest {nodes x y} {
+  set best ""
+  set best_distance 0
+  foreach node [dict keys $nodes] {
+    set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# points of a net's routed path for a repeater, as {x y}: the wire is read as
+# a graph of its points, the driver and the sinks join their nearest points,
+# and the points every um along the wire whose distance from the driver along
+# it lies within a quarter of the path's length of its middle, outside every
+# macro, come nearest the middle first, at least 4 um apart, at most 8
+proc path_points {net driver sinks} {
+  global dbu
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ids {}
+  set edges {}
+  set nodes {}
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set previous ""
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      set jid [$decoder getJunctionValue]
+      set previous [expr {[dict exists $ids $jid] ? [dict get $ids $jid] : ""}]
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      set point "$x $y"
+      dict set ids [$decoder getJunctionId] $point
+      dict set nodes $point 1
+      if {$previous ne "" && $previous ne $point} {
+        lappend edges [list $previous $point]
+      }
+      set previous $point
+    }
+  }
+  if {![llength $edges]} {
+    return {}
+  }
+  # adjacency and distances from the point nearest the driver
+  set next {}
+  foreach edge $edges {
+    lassign $edge a b
+    set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    dict lappend next $a [list $b $length]
+    dict lappend next $b [list $a $length]
+  }
+  lassign [$driver getAvgXY] found x y
+  set start [nearest $nodes $x $y]
+  set distance [dict create $start 0]
+  set open [list $start]
+  while {[llength $open]} {
+    set open [lsort -command [list apply {{distance a b} {
+      expr {[dict get $distance $a] - [dict get $distance $b]}}} $distance] $open]
+    set node [lindex $open 0]
+    set open [lrange $open 1 end]
+    foreach link [dict get $next $node] {
+      lassign $link other length
+      set through [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $other] || $through < [dict get $distance $other]} {
+        if {![dict exists $distance $other]} {
+          lappend open $other
+        }
+        dict set distance $other $through
+      }
+    }
+  }
+  set total 0
+  foreach sink $sinks {
+    set node [nearest $nodes [lindex $sink 1] [lindex $sink 2]]
+    if {[dict exists $distance $node]} {
+      set total [expr {max($total, [dict get $distance $node])}]
+    }
+  }
+  if {$total == 0} {
+    return {}
+  }
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  # samples every um along each edge, by their distance from the middle
+  set samples {}
+  foreach edge $edges {
+    lassign $edge a b
+    if {![dict exists $distance $a] || ![dict exists $distance $b]} continue
+    if {[dict get $distance $a] > [dict get $distance $b]} {
+      lassign [list $b $a] a b
+    }
+    lassign $a ax ay
+    lassign $b bx by
+    set length [expr {abs($ax - $bx) + abs($ay - $by)}]
+    for {set along 0} {$along <= $length} {incr along $dbu} {
+      set px [expr {$length ? $ax + ($bx - $ax) * $along / $length : $ax}]
+      set py [expr {$length ? $ay + ($by - $ay) * $along / $length : $ay}]
+      set from_middle [expr {abs([dict get $distance $a] + $along - $total / 2.0)}]
+      if {$from_middle > $total / 4.0} continue
+      set inside 0
+      foreach box $macros {
+        if {$px >= [$box xMin] - $dbu && $px <= [$box xMax] + $dbu && $py >= [$box yMin] - $dbu &&
+            $py <= [$box yMax] + $dbu} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        lappend samples [list $from_middle $px $py]
+      }
+    }
+  }
+  set points {}
+  foreach sample [lsort -real -index 0 $samples] {
+    lassign $sample from_middle px py
+    set apart 1
+    foreach point $points {
+      if {abs([lindex $point 0] - $px) + abs([lindex $point 1] - $py) < 4 * $dbu} {
+        set apart 0
+        break
+      }
+    }
+    if {$apart} {
+      lappend points [list $px $py]
+      if {[llength $points] == 8} break
+    }
+  }
+  return $points
+}
+
+# the cell alone is legalized from the point, every other cell locked; the
+# distance it lands from the point is returned, in um
+proc legalize_at {inst x y} {
+  global dbu
+  set block [ord::get_db_block]
+  set locked {}
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+      $other setPlacementStatus LOCKED
+      lappend locked $other
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  detailed_placement
+  foreach other $locked {
+    $other setPlacementStatus PLACED
+  }
+  lassign [$inst getLocation] placed_x placed_y
+  return [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / double($dbu)}]
+}
+
 set moved {}
 set index 0
 dict for {name pins} $drivers {
@@ -268,8 +436,18 @@ foreach net [dict values $nets] {
     puts "slew eco: [$net getName] is left as it is: no driving or driven cell pin"
     continue
   }
-  set flavour [regsub {^.*_ASAP7_75t_} [[[$driver getInst] getMaster] getName] {}]
+  # the repeater takes the driver's threshold flavour, or a sink's where a
+  # macro drives the net
+  set cell [$driver getInst]
+  if {[[$cell getMaster] isBlock]} {
+    set cell [[lindex $sinks 0 0] getInst]
+  }
+  set flavour [regsub {^.*_ASAP7_75t_} [[$cell getMaster] getName] {}]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour]
+  if {$master eq "NULL"} {
+    puts "slew eco: [$net getName] is left as it is: no BUFx4 of the flavour of [[$cell getMaster] getName]"
+    continue
+  }
   if {[llength $sinks] <= 2} {
     set buffer [split_net $driver [lmap sink $sinks { lindex $sink 0 }] $master slew_eco_$index]
     lassign [middle $sinks] x y
@@ -277,7 +455,7 @@ foreach net [dict values $nets] {
     set half_x [expr {($x + $driver_x) / 2}]
     set half_y [expr {($y + $driver_y) / 2}]
     $buffer setLocation $half_x $half_y
-    dict set repeaters [$buffer getName] [list $buffer $net $half_x $half_y]
+    dict set repeaters [$buffer getName] [list $buffer $net $half_x $half_y $driver $sinks]
     puts "slew eco: [$buffer getName] ([$master getName]) halfway along [$net getName]"
   } else {
     set far [far_group $driver $sinks $slew_eco_distance]
@@ -308,14 +486,31 @@ if {![dict size $moved]} {
   }
 
   # a repeater that the legalizer took farther than the distance from its
-  # point, where a macro or full rows stand, is taken out again, and its net
-  # is routed with wider wires on every layer instead, at the multiples of the
-  # minimum width in slew_eco_wide
+  # point, where a macro or full rows stand, is tried at points of the net's
+  # routed path; where it lands farther than the distance from each, it is
+  # taken out again, and its net is routed with wider wires on every layer
+  # instead, at the multiples of the minimum width in slew_eco_wide
   foreach {name entry} $repeaters {
-    lassign $entry buffer net half_x half_y
+    lassign $entry buffer net half_x half_y driver sinks
     lassign [$buffer getLocation] x y
     set away [expr {(abs($x - $half_x) + abs($y - $half_y)) / double($dbu)}]
     if {$away <= $slew_eco_distance} continue
+    set first_away $away
+    set points [path_points $net $driver $sinks]
+    puts [format "slew eco: %s would stand %.1f um from its point; %d points of %s's routed path to try" \
+      $name $away [llength $points] [$net getName]]
+    set landed 0
+    foreach point $points {
+      lassign $point point_x point_y
+      set away [legalize_at $buffer $point_x $point_y]
+      puts [format "slew eco: %s at (%.2f, %.2f) um lands %.1f um from it" $name \
+        [expr {$point_x / double($dbu)}] [expr {$point_y / double($dbu)}] $away]
+      if {$away <= $slew_eco_distance} {
+        set landed 1
+        break
+      }
+    }
+    if {$landed} continue
     set branch [[$buffer findITerm Y] getNet]
     foreach iterm [$branch getITerms] {
       if {[$iterm getInst] ne $buffer} {
@@ -344,8 +539,8 @@ if {![dict size $moved]} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts [format "slew eco: %s would stand %.1f um from its point and is taken out; %s takes the wide rule" \
-      $name $away [$net getName]]
+    puts [format "slew eco: %s would stand %.1f um from its point, and no point of the path served; it is taken out and %s takes the wide rule" \
+      $name $first_away [$net getName]]
   }
   check_placement
 
