@@ -17,12 +17,14 @@ signoff`` built both levels from an empty build folder, both levels give
 ``runs/20_handoff_manifest.txt``.
 
 Since the tag the top's RTL has been repaired and frozen again at
-``d2eab74``, and both levels count virus power over the workload's steady
-state. The top of that design is laid out but not signed off (run record
-22): the engine gives ``SIGNOFF PASS``, and the top passes every group but
-routing and DRC, which fail on one bend of a widened wire at a via, and the
-clock-buffer drop over both levels at the new load is 1.70% on VSS against
-1.6%. Release 1.0 stays the signed-off design. The changes are these:
+``2bea51b``, and both levels count virus power over the workload's steady
+state. The engine gives ``SIGNOFF PASS`` (run record 24). The top of the
+design frozen before at ``d2eab74`` was laid out and not signed off (run
+record 22): it passes every group but routing and DRC, which fail on one
+bend of a widened wire at a via, and the clock-buffer drop over both levels
+at the new load is 1.70% on VSS against 1.6%. The top with ``2bea51b``'s RTL
+is not yet laid out to the end (run record 24). Release 1.0 stays the
+signed-off design. The changes are these:
 
 * After a core reset the reload carries the registers as they stand after the
   release, and an ``UPDATE`` pending at the reset or written in it merges with
@@ -32,6 +34,9 @@ clock-buffer drop over both levels at the new load is 1.70% on VSS against
   alone).
 * ``UPDATE_BUSY`` reads 1 from the read in the ``CTRL`` write's data phase,
   and no ``STATUS`` read shows a new ``GENERATION`` with ``APPLYING`` 1.
+* ``UPDATE_BUSY`` reads 1 from the end of a core reset until the reload's
+  word is taken; before, one read after every core reset returned
+  ``CORE_RESET`` and ``UPDATE_BUSY`` both 0.
 * The status word is not loaded in a core reset.
 * Short streams run at the stated rate: no window is opened on a blank beat
   after a stream's end, the dealer sends the next stream's lead beats during

@@ -251,3 +251,12 @@ propagated clocks and parasitics extracted by OpenRCX.
      - as run 22
      - as run 22
      - as run 22
+   * - 24_update_busy_reload (both)
+     - both
+     - ``UPDATE_BUSY`` counts the reload from the end of the core reset (top RTL freeze ``2bea51b``), with a bench check that fails before the mend; the slew stage searches the routed path for a repeater's place; build of both levels from empty at a5ff4da: engine ``SIGNOFF PASS``, top in detailed routing, not signed off
+     - engine +12.0; top -21.2 at global routing
+     - engine 0; top -285.8 at global routing
+     - engine +3.9; top -34.1 at global routing
+     - 0
+     - engine 0; top 100 router violations after four rounds, routing not finished
+     - engine as release 1.0; top not finished

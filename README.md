@@ -15,10 +15,12 @@ the hardened 16-state Viterbi engine `mlse_engine`, each with seven SRAMs.
 Release 1.0 (`v1.0`, commit `6743d9c`) is signed off at both levels (run
 record 20). Since then the top's RTL has been repaired (reload after a core
 reset, transfers in a fabric reset, `UPDATE_BUSY` and `APPLYING` in
-`STATUS`, the status word in a core reset, short and flush-ended streams),
-and both levels count virus power over the workload's steady state. The
-layout and sign-off of that design are not yet done, so **the current design
-is not signed off**. Figures below are from run record 20, at release 1.0.
+`STATUS`, `UPDATE_BUSY` across the reload after a core reset, the status
+word in a core reset, short and flush-ended streams), and both levels count
+virus power over the workload's steady state. The engine of the current
+design gives `SIGNOFF PASS` (run record 24); the top's layout of it is not
+finished, so **the current design is not signed off**. Figures below are
+from run record 20, at release 1.0.
 
 | target | requirement | measured |
 |---|---|---|
@@ -42,7 +44,7 @@ is not signed off**. Figures below are from run record 20, at release 1.0.
 
 ## Status
 
-RTL freeze: commit `d2eab74` for the top, `3b2374c` for the engine. Release
+RTL freeze: commit `2bea51b` for the top, `3b2374c` for the engine. Release
 1.0 is described in `doc/release_notes.rst`.
 
 Closed:
@@ -84,9 +86,31 @@ Closed:
 - CI: 16 of 16 tests at `77eb0bd` (the bench's check and `make
   bench-faults`) in a fresh clone with an empty HOME, in 29 minutes, and
   again at `b4da0be` (run record 23) in 31 minutes
+- `UPDATE_BUSY` reads 1 from the end of a core reset until the reload's
+  word is taken (`2bea51b`, the top's RTL freeze); the bench judges every
+  `STATUS` read for a 0 followed by a 1 with no `UPDATE` write or reset
+  between, and reads `STATUS` in every `fclk` cycle through eight more core
+  resets. Before the mend the check fails at power-up in every run, and
+  `make bench-faults` plays the old line as a third fault: 12 of 12 runs
+  fail; with the mend all 12 runs pass (run record 24)
+- the cluster specification (Rates and latency) and the integration notes
+  (Block length and rate) give a stream length that cancels a window the rate
+  of one window more only where `K + 1` and `2N` have a common factor
+- the engine rebuilt from an empty build folder: `SIGNOFF PASS`, 28 groups,
+  setup +12.0 ps, hold +3.9 ps, 63.32 mW, static IR 0.591%, its netlist
+  byte for byte that of release 1.0; its own checks pass (run record 24)
+- CI: 16 of 16 tests at `a5ff4da` in a fresh clone with an empty HOME, in
+  32 minutes
 
 Open:
-- the top is not yet signed off. `make signoff` at `dbe78e7` (run record 22)
+- the top's layout with the frozen RTL of `2bea51b`: `make signoff` at
+  `a5ff4da` built the engine and took the top through global routing with 0
+  overflow, setup -21.2 ps and hold -34.1 ps, and its detailed routing had
+  100 violations after four rounds when run record 24 was written, its fifth
+  round running on one thread. The top's slew stage has not yet run with its
+  search along the routed path, and the top is not signed off. The figures
+  of run record 22 below are of the top before the mend
+- the top of run record 22 is not signed off. `make signoff` at `dbe78e7` (run record 22)
   ran on the build whose slew stage (`flow/slew_eco.tcl`, `make
   top-slew-eco`) widened three one-sink nets to twice the minimum width on
   M2 and M3 and three times it on M4 to M7. The engine gives `SIGNOFF PASS`;
@@ -96,8 +120,10 @@ Open:
   via's pad: 3 rectangle-only violations of the router on M4 and 2 markers of
   M4.AUX.3 ("M4 may not bend"), both now rows of `signoff/pending`. Runs of
   the stage with the width widened on M2 and M3 alone, or three times on
-  every layer, left such a bend too (run record 22); the committed settings
-  are those of the build signed off
+  every layer, left such a bend too (run record 22). The stage now tries
+  such a repeater at points of the net's routed path before it takes the
+  wide rule (`a5ff4da`); that search has run only in a scratch trial on the
+  engine (run record 24)
 - the clock-buffer drop over both levels at the steady-state virus load:
   1.52% on VDD and 1.70% on VSS against 1.6% (`make check-clock-ir`, run
   records 21 and 22); VSS misses at engines 1 and 4, and meeting it needs a
@@ -130,8 +156,8 @@ probe (which also holds the throughput goal), each with its bad-input twin, plac
 engine and on the top's netlist, and checks the floorplan and scan targets,
 including a run on a deliberately turned macro that must fail. The goals of
 the sign-off configuration need the layout's die area, so CI leaves that group
-to the sign-off runs. In a fresh clone of commit `b4da0be`, with an empty HOME,
-its 16 tests passed in 31 minutes.
+to the sign-off runs. In a fresh clone of commit `a5ff4da`, with an empty HOME,
+its 16 tests passed in 32 minutes.
 
 | make target | what it builds |
 |---|---|
