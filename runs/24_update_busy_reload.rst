@@ -117,13 +117,13 @@ macros, at least 4 um apart, within a quarter of the path's length of its
 middle, and are tried nearest the middle first, each legalized with every
 other cell locked.
 
-It was tried only in a scratch copy of the stage on the engine's routed
-database of this build, with the four longest one- and two-sink nets in place
-of the slew list and every repeater sent to the search: each found 8 points
-and landed within 0.4 um of the first. The stage then stopped at global
-routing, since the engine's route settings do not give the top's router
-rounds; the stage's later steps are unchanged from run record 22. The top's
-slew stage has not run with the search.
+Before the top's build reached it, it was tried in a scratch copy of the
+stage on the engine's routed database of this build, with the four longest
+one- and two-sink nets in place of the slew list and every repeater sent to
+the search: each found 8 points and landed within 0.4 um of the first. The
+stage then stopped at global routing, since the engine's route settings do
+not give the top's router rounds; the stage's later steps are unchanged from
+run record 22. The top's run of the stage is given below.
 
 Build from an empty folder
 --------------------------
@@ -156,14 +156,29 @@ followed at 19:07 at ``a5ff4da``.
        103 ps after that of the launching ``g_order`` registers). Detailed
        routing left 14,243, 1,746, 1,122 and 100 violations after its first
        four rounds; its fifth round (the router's fourth guides-tiles
-       iteration) had run on one thread at 10% for over 35 minutes when this
-       record was written
+       iteration) ran on one thread at 10% for about 45 minutes, then went
+       on, and routing ended with 0 violations in 6,140 s. Extracted before
+       the ECO stage: setup +19.1 ps at SS, hold -4.4 ps at FF. The ECO stage
+       added 12 hold buffers, routed again to 0 violations (one retry for 2
+       pins without access) and ended with setup +19.1 ps and hold +6.9 ps,
+       in 3,295 s
 
-Global routing left both setup and hold further from met than the 10 ps at
-which the project starts detailed routing (run record 21); the ECO stage
-mends hold with buffers and setup by threshold swaps after extraction. The
-build continues as ``make signoff``; the top's layout, its slew stage with
-the search and both levels' sign-off of it are to come.
+Global routing had left both setup and hold further from met than the 10 ps
+at which the project starts detailed routing (run record 21); extraction and
+the ECO stage met both.
+
+The top's slew stage then began. Before it the worst clock pin read 63.0 ps
+at TT, 16 pins over 60 ps; it copied or moved leaf drivers of the feed and
+dealer FIFOs' entry clocks, and two signal nets were within 5% of their
+``max_transition``. For ``u_tap_control/net3081`` the halfway repeater would
+have stood 64.3 um from its point; the search found 4 points of the routed
+path and the repeater landed 0.3 um from the first. For ``net8788`` the
+repeater would have stood 52.8 um from its point and the search found no
+point of the path within a quarter of its length of the middle outside the
+macros, so the net took the wide rule, as in run record 22; why no point was
+found was not looked into. The stage was routing when this record was
+written; the final stage, the hand-off and both levels' sign-off of this top
+have not run, and whether ``net8788``'s wide wires make a bend is not known.
 
 CI
 --

@@ -253,10 +253,10 @@ propagated clocks and parasitics extracted by OpenRCX.
      - as run 22
    * - 24_update_busy_reload (both)
      - both
-     - ``UPDATE_BUSY`` counts the reload from the end of the core reset (top RTL freeze ``2bea51b``), with a bench check that fails before the mend; the slew stage searches the routed path for a repeater's place; build of both levels from empty at a5ff4da: engine ``SIGNOFF PASS``, top in detailed routing, not signed off
-     - engine +12.0; top -21.2 at global routing
-     - engine 0; top -285.8 at global routing
-     - engine +3.9; top -34.1 at global routing
+     - ``UPDATE_BUSY`` counts the reload from the end of the core reset (top RTL freeze ``2bea51b``), with a bench check that fails before the mend; the slew stage searches the routed path for a repeater's place; build of both levels from empty at a5ff4da: engine ``SIGNOFF PASS``; top through the ECO stage, slew stage under way, not signed off
+     - engine +12.0; top +19.1 after the ECO stage
      - 0
-     - engine 0; top 100 router violations after four rounds, routing not finished
+     - engine +3.9; top +6.9 after the ECO stage
+     - 0
+     - engine 0; top 0 router violations after the ECO stage
      - engine as release 1.0; top not finished

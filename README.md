@@ -104,12 +104,13 @@ Closed:
 
 Open:
 - the top's layout with the frozen RTL of `2bea51b`: `make signoff` at
-  `a5ff4da` built the engine and took the top through global routing with 0
-  overflow, setup -21.2 ps and hold -34.1 ps, and its detailed routing had
-  100 violations after four rounds when run record 24 was written, its fifth
-  round running on one thread. The top's slew stage has not yet run with its
-  search along the routed path, and the top is not signed off. The figures
-  of run record 22 below are of the top before the mend
+  `a5ff4da` built the engine and took the top through detailed routing (0
+  violations) and the ECO stage (setup +19.1 ps at SS, hold +6.9 ps at FF,
+  extracted). Its slew stage placed one repeater by the search along the
+  routed path and gave `net8788` the wide rule, and was routing when run
+  record 24 was written; the final stage, the hand-off and the sign-off of
+  both levels on this top have not run, so the top is not signed off. The
+  figures of run record 22 below are of the top before the mend
 - the top of run record 22 is not signed off. `make signoff` at `dbe78e7` (run record 22)
   ran on the build whose slew stage (`flow/slew_eco.tcl`, `make
   top-slew-eco`) widened three one-sink nets to twice the minimum width on
@@ -122,8 +123,8 @@ Open:
   the stage with the width widened on M2 and M3 alone, or three times on
   every layer, left such a bend too (run record 22). The stage now tries
   such a repeater at points of the net's routed path before it takes the
-  wide rule (`a5ff4da`); that search has run only in a scratch trial on the
-  engine (run record 24)
+  wide rule (`a5ff4da`); in the top's build of run record 24 it placed one
+  of two such repeaters and found no point for the other
 - the clock-buffer drop over both levels at the steady-state virus load:
   1.52% on VDD and 1.70% on VSS against 1.6% (`make check-clock-ir`, run
   records 21 and 22); VSS misses at engines 1 and 4, and meeting it needs a
