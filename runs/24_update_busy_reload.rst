@@ -175,8 +175,14 @@ have stood 64.3 um from its point; the search found 4 points of the routed
 path and the repeater landed 0.3 um from the first. For ``net8788`` the
 repeater would have stood 52.8 um from its point and the search found no
 point of the path within a quarter of its length of the middle outside the
-macros, so the net took the wide rule, as in run record 22; why no point was
-found was not looked into. The stage was routing when this record was
+macros, so the net took the wide rule, as in run record 22. Read afterwards
+on the ECO stage's database in a scratch session: the net runs from
+``wire8789`` at (10.28, 57.38) um down to y = 6.3 to 7.2 um, east on M2 and
+M3 for about 128 um inside the outline of the engine at (11.66, 5.13) to
+(136.40, 203.85) um, and up the channel at x = 138.6 to 141.5 um to
+``wire8788`` at (137.52, 56.30) um, 240.5 um in all. Every point within a
+quarter of the length of its middle lies inside that outline; the points
+outside it lie within 50 um of either end. The stage was routing when this record was
 written; the final stage, the hand-off and both levels' sign-off of this top
 have not run, and whether ``net8788``'s wide wires make a bend is not known.
 
