@@ -256,7 +256,7 @@ CLUSTER_BACKEND_INPUTS := $(ENGINE_VIEW_LIBS) flow/clock_balance.tcl flow/clock_
 $(eval $(call backend,$(CLUSTER),mlse_cluster,$(CLUSTER_BLOCKS),$(ENGINE)/6_final.gds,$(CELL_LEFS) $(SRAM_LEFS) $(ENGINE_VIEWS).lef,$(CLUSTER_BACKEND_INPUTS),flow/clock_balance.tcl,5_4_slew_eco))
 
 # the top's slews as routed and extracted, after the ECO stage
-$(CLUSTER)/slew_eco.hash: $(CLUSTER)/5_3_eco.odb flow/slew_eco.tcl flow/eco_route.tcl flow/extract.tcl \
+$(CLUSTER)/slew_eco.hash: $(CLUSTER)/5_3_eco.odb flow/slew_eco.tcl flow/slew_hold.tcl flow/eco_route.tcl flow/extract.tcl \
   flow/mlse_cluster_route.tcl flow/mlse_cluster_slew.tcl $(CLUSTER_BACKEND_INPUTS) FORCE
 	$(hash)
 

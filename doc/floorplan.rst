@@ -1008,27 +1008,43 @@ mends them on the routed and extracted database:
   gets a ``BUFx4`` halfway along it if it has one or two sinks, or in the
   middle of the group of sinks away from its driver if it has more. Where a
   macro or full rows keep the halfway buffer more than 12 um from its point,
-  it is tried at up to eight points of the net's routed path outside the
-  macros, at least 4 um apart, whose distance from the driver along the
-  wire lies within a quarter of the path's length of its middle, nearest
-  the middle first, each legalized with every other cell locked, and stays
-  at the first where it lands within 12 um. Where it lands farther from
-  each, it is taken out and the net is routed with wider wires instead:
-  twice the minimum width on M2 and M3, which halves their resistance, and
-  three times it on M4 to M7, where the kit forbids a width that is an even
-  multiple of the minimum (M4.W.3 to M7.W.3). The kit also forbids a bend on
-  M4 to M7 (M4.AUX.3 to M7.AUX.3), and a via whose pad reaches past the end
-  of a wide wire makes one: the build of run record 22, whose stage had no
-  search along the path, has one such bend.
+  it is tried at up to eight points of the net's routed path, at least
+  4 um apart, whose distance from the driver along the wire lies within a
+  quarter of the path's length of its middle, nearest the middle first, each
+  legalized with every other cell locked, and stays at the first where it
+  lands within 12 um. A point within 1 um of a macro is moved to the nearest
+  point 2 um outside it, if that lies within 6 um: a wire of the top can
+  run inside an engine's outline along its edge, as net8788 does for 125 um
+  along the south edge of an engine, 1 to 2 um inside it. Where the buffer
+  lands farther than 12 um from each point, it is taken out and the net is
+  routed with wider wires instead: twice the minimum width on M2 and M3,
+  which halves their resistance, and three times it on M4 to M7, where the
+  kit forbids a width that is an even multiple of the minimum (M4.W.3 to
+  M7.W.3). The kit also forbids a bend on M4 to M7 (M4.AUX.3 to M7.AUX.3),
+  and a via whose pad reaches past the end of a wide wire makes one: the
+  builds of run records 22 and 24 each have one such bend, on the one net
+  that took the wide rule;
+- a register on a port path whose clock arrives more than 30 ps before the
+  mean of its clock's port registers at SS, as the stage extracts it, gets a
+  ``BUFx2`` ahead of its clock pin. Sign-off holds these registers to 5% of
+  the period about their mean; in run record 24 it read the reset
+  synchronizer's last stage 57.7 ps before the mean, where the stage's own
+  extraction of its input had read 42.2 ps, so the stage's bound lies about
+  15 ps inside sign-off's.
 
 No other cell moves or changes. The new and moved cells are legalized with
 every other cell locked, and their nets and those of their neighbours within
-1 um are routed again, as in the ECO stage. A faster clock slew makes the
-clock reach the copied and moved leaves' registers earlier, which moves hold
-on the paths from them. The stage reports hold and does not mend it: the ECO
-stage names its new cells by its pass, so its hold passes cannot run a second
-time on one database without a change to its script, and with it to the ECO
-stage of both levels. The stage repeats the ECO
-stage's block that places and routes the changed cells; merging the two
-changes the ECO stage's script, and with it the ECO stage of both levels, so
-it waits for the next rebuild of the engine.
+1 um are routed again, as in the ECO stage. Moving and copying leaves changes
+the clock arrival of their registers, and with it hold on the paths between
+them: in run record 24 hold at FF fell from +6.9 ps to -14.5 ps on shift
+paths inside the feed FIFO. A second pass (``flow/slew_hold.tcl``), in a
+session of its own on the routed and extracted first pass, gives each
+endpoint within 4 ps of hold at FF, TT or SS (12 ps where the path starts or
+ends on an engine) the shortest chain of the top's hold cells, up to three,
+that meets every corner within its setup slack at SS less 15 ps, the ECO
+stage's settings, and routes the new cells and their neighbours' nets again.
+The ECO stage's own hold passes are not run again, since they name their new
+cells by pass. The stage repeats the ECO stage's block that places and
+routes the changed cells; merging the two changes the ECO stage's script,
+and with it the ECO stage of both levels, so it waits for the next rebuild
+of the engine.

@@ -21,3 +21,18 @@ set slew_eco_distance 12
 # and take twice it. In run record 21, twice the width on every layer left 8
 # markers of M4.W.3 on one net
 set slew_eco_wide {M2 2 M3 2 M4 3 M5 3 M6 3 M7 3}
+
+# Port registers clocked early. In run record 24 sign-off read the reset
+# synchronizer's last stage (core_reset) 57.7 ps before the mean clock
+# arrival of the port registers at SS, against 55.6 ps allowed, where this
+# stage's extraction of its input read it 42.2 ps before the mean: the stage
+# reads 15.5 ps less than sign-off does. A port register more than 30 ps
+# before the mean here gets a buffer ahead of its clock pin. Its path to the
+# core's reset tree had 29.9 ps of setup slack at SS and its input 59.9 ps of
+# hold at FF on that extraction
+set slew_eco_port_early 30
+set slew_eco_port_buffer BUFx2_ASAP7_75t_R
+
+# hold after the clock edits (flow/slew_hold.tcl): the ECO stage's margin of
+# 4 ps for the rerouting of neighbours' nets
+set slew_eco_hold_margin 4

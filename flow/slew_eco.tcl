@@ -23,20 +23,38 @@
 # - with more, the group of sinks away from the driver (parted as above, or
 #   else the far half) goes to a buffer in their middle, driven from the net.
 #
+# A register on a port path whose clock arrives more than
+# slew_eco_port_early before the mean of its clock's port registers at SS
+# gets a buffer of slew_eco_port_buffer ahead of its clock pin.
+#
 # No other cell moves or changes. The new and moved cells' nets and the signal
 # nets of their new neighbours are routed again, the latter because a
-# neighbour's pins can lose their access points. Hold is reported and not
-# mended here: the ECO stage names its new cells by its pass, so its hold
-# passes cannot run a second time on one database without changing its
-# script, and with it the ECO stage of both levels
+# neighbour's pins can lose their access points.
+#
+# Where the level sets slew_eco_hold_margin, a second pass, in a session of its
+# own on the routed and extracted first pass, mends the hold that the moved
+# clock drivers shifted: each endpoint within the margin of hold at FF, TT or
+# SS (within eco_hold_block_margin where the path starts or ends on a hardened
+# block) gets the shortest chain of the level's hold cells, up to
+# eco_hold_chain long, that meets every corner within its setup slack at SS
+# less eco_hold_setup_margin, and the new cells and their neighbours' signal
+# nets are routed again. The ECO stage's own hold passes are not run again
+# here, since they name their new cells by pass
 source flow/load.tcl
 source flow/${design}_route.tcl
 if {[file exists flow/${design}_slew.tcl]} {
   source flow/${design}_slew.tcl
 }
 
+set pass [expr {[info exists ::env(SLEW_ECO_PASS)] ? $::env(SLEW_ECO_PASS) : 1}]
+set hold_pass [info exists slew_eco_hold_margin]
 set input [expr {[info exists ::env(SLEW_ECO_INPUT)] ? $::env(SLEW_ECO_INPUT) : "5_3_eco"}]
 set output 5_4_slew_eco
+if {$hold_pass && $pass == 1} {
+  set output 5_4_slew_eco_routed
+} elseif {$pass == 2} {
+  set input 5_4_slew_eco_routed
+}
 if {![info exists slew_eco_clock_target]} {
   read_db $build/$input.odb
   write_db $build/$output.odb
@@ -74,6 +92,91 @@ proc extract_stage {stage} {
   }
 }
 
+# the cells named, as a dict of name and instance, are placed; their nets and
+# the signal nets of the cells beside them are routed again, in a session of
+# its own on the saved guides as in the ECO stage, with a retry that also
+# reroutes the nets of pins without access, and the routed database is
+# extracted
+proc route_cells {changed label} {
+  global block dbu build output layer_adjustments global_route_rounds global_router_args
+  set halo [expr {round(1.0 * $dbu)}]
+  set boxes [lmap inst [dict values $changed] { $inst getBBox }]
+  set neighbours {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $changed [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach other $boxes {
+      if {[$box xMin] <= [$other xMax] + $halo && [$other xMin] - $halo <= [$box xMax] &&
+          [$box yMin] <= [$other yMax] && [$other yMin] <= [$box yMax]} {
+        lappend neighbours $inst
+        break
+      }
+    }
+  }
+  set rerouted {}
+  foreach inst [concat [dict values $changed] $neighbours] {
+    set kept [expr {[dict exists $changed [$inst getName]] ? {POWER GROUND} : {POWER GROUND CLOCK}}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni $kept} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $rerouted] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "slew eco: [dict size $changed] cells placed, [llength $neighbours] neighbours, [dict size $rerouted] nets to route"
+
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations $global_route_rounds {*}$global_router_args
+
+  write_db $build/${output}_guided.odb
+  set ::env(ECO_GUIDED) ${output}_guided
+  set ::env(ECO_ROUTED) $output
+  set pins {}
+  for {set attempt 1} {1} {incr attempt} {
+    set ::env(ECO_PINS) $pins
+    set log $build/logs/${label}_$attempt.log
+    if {![catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] flow/eco_route.tcl |& tee $log >@ stdout}]} {
+      break
+    }
+    set file [open $log]
+    set found [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {![llength $found] || $attempt == 3} {
+      error "slew eco: detailed routing of $output failed, see $log"
+    }
+    foreach {line pin} $found {
+      lappend pins $pin
+    }
+    puts "slew eco: attempt $attempt stopped at [llength $found] pins without access, routing again"
+  }
+  # the netlist in this session is the routed one; its wires are read back
+  # through the extraction of the routed database
+  extract_stage $output
+}
+
+# only the named cells move in legalization
+proc legalize_only {changed} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # register clock pins over the target, by driver, as {driver {pin slew ...}}
 proc pins_over {target} {
   set found {}
@@ -92,6 +195,48 @@ proc pins_over {target} {
     }
   }
   return [list $worst $over $found]
+}
+
+# signal pins within the margin of their max_transition at any corner, by net
+set slew_margin 0.05
+proc signal_nets_over {} {
+  global slew_margin
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_count 10000
+  set report [utl::redirectStringEnd]
+  set nets {}
+  set over 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+([-\d.]+)\s+[-\d.]+\s+([-\d.]+)\s+\((VIOLATED|MET)\)} $line -> name limit slack]} continue
+    if {$slack < 0} {
+      incr over
+    }
+    if {$slack >= $slew_margin * $limit} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] ne "CLOCK"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [list $over $nets]
+}
+
+# slews and timing as routed
+proc report_routed {stage} {
+  global slew_eco_clock_target
+  lassign [pins_over $slew_eco_clock_target] worst over drivers
+  puts [format "slew eco: as routed, worst clock pin %.1f ps at TT, %d pins over 60 ps, %d drivers of pins over %.1f ps" \
+    $worst $over [dict size $drivers] $slew_eco_clock_target]
+  lassign [signal_nets_over] over nets
+  puts "slew eco: as routed, $over signal pins over their max_transition, [dict size $nets] nets within 5% of it"
+  report_check_types -max_slew -violators
+  write_timing_reports $stage
+}
+
+if {$pass == 2} {
+  source flow/slew_hold.tcl
+  exit
 }
 
 extract_stage $input
@@ -204,13 +349,44 @@ proc nearest {nodes x y} {
   return $best
 }
 
+# the point 2 um outside a box nearest a point inside it, within the core and
+# outside every box of a list, or "" if there is none
+proc outside_point {box px py boxes} {
+  global dbu
+  set core [[ord::get_db_block] getCoreArea]
+  set best ""
+  set best_distance 0
+  foreach {qx qy} [list [expr {[$box xMin] - 2 * $dbu}] $py [expr {[$box xMax] + 2 * $dbu}] $py \
+                       $px [expr {[$box yMin] - 2 * $dbu}] $px [expr {[$box yMax] + 2 * $dbu}]] {
+    if {$qx < [$core xMin] || $qx > [$core xMax] || $qy < [$core yMin] || $qy > [$core yMax]} continue
+    set clear 1
+    foreach other $boxes {
+      if {$qx >= [$other xMin] - $dbu && $qx <= [$other xMax] + $dbu && $qy >= [$other yMin] - $dbu &&
+          $qy <= [$other yMax] + $dbu} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} continue
+    set distance [expr {abs($qx - $px) + abs($qy - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $qx $qy]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # points of a net's routed path for a repeater, as {x y}: the wire is read as
 # a graph of its points, the driver and the sinks join their nearest points,
 # and the points every um along the wire whose distance from the driver along
-# it lies within a quarter of the path's length of its middle, outside every
-# macro, come nearest the middle first, at least 4 um apart, at most 8
+# it lies within a quarter of the path's length of its middle come nearest
+# the middle first, at least 4 um apart, at most 8. A point within 1 um of a
+# macro moves to the nearest point 2 um outside it, where that lies within
+# half of slew_eco_distance, since a wire can run inside a hardened block's
+# outline near its edge
 proc path_points {net driver sinks} {
-  global dbu
+  global dbu slew_eco_distance
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return {}
@@ -303,17 +479,21 @@ proc path_points {net driver sinks} {
       set py [expr {$length ? $ay + ($by - $ay) * $along / $length : $ay}]
       set from_middle [expr {abs([dict get $distance $a] + $along - $total / 2.0)}]
       if {$from_middle > $total / 4.0} continue
-      set inside 0
+      set inside ""
       foreach box $macros {
         if {$px >= [$box xMin] - $dbu && $px <= [$box xMax] + $dbu && $py >= [$box yMin] - $dbu &&
             $py <= [$box yMax] + $dbu} {
-          set inside 1
+          set inside $box
           break
         }
       }
-      if {!$inside} {
-        lappend samples [list $from_middle $px $py]
+      if {$inside ne ""} {
+        set outside [outside_point $inside $px $py $macros]
+        if {$outside eq "" ||
+            abs([lindex $outside 0] - $px) + abs([lindex $outside 1] - $py) > $slew_eco_distance * $dbu / 2.0} continue
+        lassign $outside px py
       }
+      lappend samples [list $from_middle $px $py]
     }
   }
   set points {}
@@ -357,6 +537,75 @@ proc legalize_at {inst x y} {
 }
 
 set moved {}
+
+# registers on port paths, by clock, as {clock {iterm ...}}: the endpoints of
+# paths from input ports and the startpoints of paths to output ports, less
+# the clock ports and the asynchronous inputs
+proc port_registers {} {
+  global async_inputs
+  set skipped $async_inputs
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skipped [get_full_name $source]
+    }
+  }
+  set found {}
+  foreach port [get_ports *] {
+    if {[get_full_name $port] in $skipped} continue
+    if {[get_property $port direction] eq "input"} {
+      set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+      set ends [lmap path $paths {get_property $path endpoint}]
+    } else {
+      set paths [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000]
+      set ends [lmap path $paths {get_property $path startpoint}]
+    }
+    foreach pin $ends {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} continue
+      set clock_pin [get_pins -quiet [$inst getName]/CLK]
+      if {$clock_pin eq ""} continue
+      set clocks [get_property $clock_pin clocks]
+      if {[llength $clocks] != 1} continue
+      dict set found [get_full_name [lindex $clocks 0]] [$inst getName] [$inst findITerm CLK]
+    }
+  }
+  return $found
+}
+
+# a port register clocked more than slew_eco_port_early before the mean of
+# its clock's port registers at SS gets a buffer ahead of its clock pin
+if {[info exists slew_eco_port_early]} {
+  set port_master [[ord::get_db] findMaster $slew_eco_port_buffer]
+  if {$port_master eq "NULL"} {
+    error "slew eco: no master $slew_eco_port_buffer"
+  }
+  set port_index 0
+  dict for {clock registers} [port_registers] {
+    set times {}
+    dict for {name iterm} $registers {
+      dict set times $name [get_property [get_pins $name/CLK] arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / double([dict size $times])}]
+    puts [format "slew eco: %d port registers on %s, clock at SS from %+.1f to %+.1f ps of the mean %.1f ps" \
+      [dict size $times] $clock [expr {[tcl::mathfunc::min {*}[dict values $times]] - $mean}] \
+      [expr {[tcl::mathfunc::max {*}[dict values $times]] - $mean}] $mean]
+    dict for {name time} $times {
+      if {$mean - $time <= $slew_eco_port_early} continue
+      set iterm [dict get $registers $name]
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        puts "slew eco: $name is left as it is: its clock net has no driving cell"
+        continue
+      }
+      set buffer [split_net $driver [list $iterm] $port_master clkbuf_slew_port_$port_index]
+      dict set moved [$buffer getName] $buffer
+      incr port_index
+      puts [format "slew eco: %s, %.1f ps before the mean, takes %s (%s) ahead of its clock pin" \
+        $name [expr {$mean - $time}] [$buffer getName] $slew_eco_port_buffer]
+    }
+  }
+}
+
 set index 0
 dict for {name pins} $drivers {
   set iterm [sta::sta_to_db_pin [get_pins $name]]
@@ -392,30 +641,6 @@ dict for {name pins} $drivers {
   }
 }
 
-# signal pins within the margin of their max_transition at any corner, by net
-set slew_margin 0.05
-proc signal_nets_over {} {
-  global slew_margin
-  utl::redirectStringBegin
-  report_check_types -max_slew -max_count 10000
-  set report [utl::redirectStringEnd]
-  set nets {}
-  set over 0
-  foreach line [split $report "\n"] {
-    if {![regexp {^\s*(\S+)\s+([-\d.]+)\s+[-\d.]+\s+([-\d.]+)\s+\((VIOLATED|MET)\)} $line -> name limit slack]} continue
-    if {$slack < 0} {
-      incr over
-    }
-    if {$slack >= $slew_margin * $limit} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {[$net getSigType] ne "CLOCK"} {
-      dict set nets [$net getName] $net
-    }
-  }
-  return [list $over $nets]
-}
 
 lassign [signal_nets_over] over nets
 puts "slew eco: $over signal pins over their max_transition, [dict size $nets] nets within 5% of it"
@@ -473,17 +698,7 @@ if {![dict size $moved]} {
   write_db $build/$output.odb
 } else {
   # the moved drivers alone are legalized
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_only $moved
 
   # a repeater that the legalizer took farther than the distance from its
   # point, where a macro or full rows stand, is tried at points of the net's
@@ -543,75 +758,14 @@ if {![dict size $moved]} {
       $name $first_away [$net getName]]
   }
   check_placement
-
-  set halo [expr {round(1.0 * $dbu)}]
-  set boxes [lmap inst [dict values $moved] { $inst getBBox }]
-  set neighbours {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [dict exists $moved [$inst getName]]} continue
-    set box [$inst getBBox]
-    foreach other $boxes {
-      if {[$box xMin] <= [$other xMax] + $halo && [$other xMin] - $halo <= [$box xMax] &&
-          [$box yMin] <= [$other yMax] && [$other yMin] <= [$box yMax]} {
-        lappend neighbours $inst
-        break
-      }
-    }
-  }
-  set rerouted {}
-  foreach inst [concat [dict values $moved] $neighbours] {
-    set kept [expr {[dict exists $moved [$inst getName]] ? {POWER GROUND} : {POWER GROUND CLOCK}}]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni $kept} {
-        dict set rerouted [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $rerouted] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "slew eco: [dict size $moved] cells placed, [llength $neighbours] neighbours, [dict size $rerouted] nets to route"
-
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -congestion_iterations $global_route_rounds {*}$global_router_args
-
-  # detailed routing in a session of its own on the saved guides, as in the
-  # ECO stage, with a retry that also reroutes the nets of pins without access
-  write_db $build/${output}_guided.odb
-  set ::env(ECO_GUIDED) ${output}_guided
-  set ::env(ECO_ROUTED) $output
-  set pins {}
-  for {set attempt 1} {1} {incr attempt} {
-    set ::env(ECO_PINS) $pins
-    set log $build/logs/5_4_slew_eco_route_$attempt.log
-    if {![catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] flow/eco_route.tcl |& tee $log >@ stdout}]} {
-      break
-    }
-    set file [open $log]
-    set found [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {![llength $found] || $attempt == 3} {
-      error "slew eco: detailed routing of $output failed, see $log"
-    }
-    foreach {line pin} $found {
-      lappend pins $pin
-    }
-    puts "slew eco: attempt $attempt stopped at [llength $found] pins without access, routing again"
-  }
-  # the netlist in this session is the routed one; its wires are read back
-  # through the extraction of the routed database
-  extract_stage $output
+  route_cells $moved 5_4_slew_eco_route
 }
 
-lassign [pins_over $slew_eco_clock_target] worst over drivers
-puts [format "slew eco: as routed, worst clock pin %.1f ps at TT, %d pins over 60 ps, %d drivers of pins over %.1f ps" \
-  $worst $over [dict size $drivers] $slew_eco_clock_target]
-lassign [signal_nets_over] over nets
-puts "slew eco: as routed, $over signal pins over their max_transition, [dict size $nets] nets within 5% of it"
-report_check_types -max_slew -violators
-write_timing_reports slew_eco
+
+if {$hold_pass} {
+  report_routed slew_eco_1
+  set ::env(SLEW_ECO_PASS) 2
+  exec openroad -no_init -no_splash -exit -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+} else {
+  report_routed slew_eco
+}
