@@ -12,7 +12,9 @@ edge and the decisions leave on the east edge, all level with the spine.
 AHB-Lite, ``fclk`` and ``frst_n`` are on the south edge.
 
 Figures marked as from the current build come from the final databases and
-the sign-off runs of the release build, run record 20. ``make top-outline``, ``make ir-maps``,
+the sign-off runs of the release build, run record 20, unless they name the
+build of run record 25, whose top carries the RTL of ``2bea51b`` and gives
+``SIGNOFF PASS`` at both levels. ``make top-outline``, ``make ir-maps``,
 ``make virus-load`` and ``make clock-drivers`` print them again from whatever
 build is present, and ``make doc-figures`` refreshes the maps in this document.
 
@@ -1898,7 +1900,7 @@ both slots busy, both lanes swing between -32 and 31, every beat inverts every
 sample bit of the one before, and every SRAM is counted as accessed on every
 cycle. The physical plan, section Power, describes the run and its window in
 full. The power is that of TT at 0.7 V, from the sign-off runs of the build
-of run record 21, whose top is not signed off (``make virus-load``). VDD and
+of run record 25, signed off at both levels (``make virus-load``). VDD and
 VSS carry the same current.
 
 .. list-table::
@@ -1910,14 +1912,14 @@ VSS carry the same current.
      - current at 1.25 times the virus load
      - worst static drop, top and engine
    * - VDD
-     - 391.7 mW
-     - 559.5 mA
-     - 699.4 mA
+     - 391.6 mW
+     - 559.4 mA
+     - 699.3 mA
      - 1.028% and 0.571%
    * - VSS
-     - 391.7 mW
-     - 559.5 mA
-     - 699.4 mA
+     - 391.6 mW
+     - 559.4 mA
+     - 699.3 mA
      - 1.179% and 0.591%
 
 The six engines draw 379.9 mW, 63.3 mW each with 33.8 mW of it counted for
@@ -1952,8 +1954,12 @@ Open items
 
 Both levels are signed off: the release build of run record 20 gives
 ``SIGNOFF PASS`` for ``mlse_engine`` and ``mlse_cluster`` at commit
-``6743d9c``, tagged ``v1.0``, with nothing pending. The items below are limits of that build
-that the integrator should know.
+``6743d9c``, tagged ``v1.0``, with nothing pending. The current design, top
+RTL ``2bea51b``, gives ``SIGNOFF PASS`` at both levels too (run record 25):
+top setup +6.0 ps at SS, hold +3.9 ps at FF, worst clock pin 54.8 ps,
+port-register skew 47.0 ps at SS; its hand-off manifest is
+``runs/25_handoff_manifest.txt``. It is not tagged. The items below are
+limits that the integrator should know.
 
 .. list-table::
    :header-rows: 1
@@ -1964,9 +1970,8 @@ that the integrator should know.
      - typical-only views, so SRAM timing and power are estimates
    * - virus load
      - power, static drop and the clock-buffer sum at the steady-state virus
-       load with a toggling feed are those of run records 21 and 22, whose
-       top is not signed off; the clock-buffer sum on VSS, 1.70%, misses its
-       1.6%
+       load with a toggling feed are those of run record 25; the
+       clock-buffer sum on VSS, 1.70%, misses its 1.6%
    * - clock buffers beside the SRAMs
      - the engine's share of the clock-buffer drop is 0.50% and 0.52% against its
        design target of 0.4%, and up to 58 ``BUFx6f`` of the top

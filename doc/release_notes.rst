@@ -18,13 +18,11 @@ signoff`` built both levels from an empty build folder, both levels give
 
 Since the tag the top's RTL has been repaired and frozen again at
 ``2bea51b``, and both levels count virus power over the workload's steady
-state. The engine gives ``SIGNOFF PASS`` (run record 24). The top of the
-design frozen before at ``d2eab74`` was laid out and not signed off (run
-record 22): it passes every group but routing and DRC, which fail on one
-bend of a widened wire at a via, and the clock-buffer drop over both levels
-at the new load is 1.70% on VSS against 1.6%. The top with ``2bea51b``'s RTL
-is not yet laid out to the end (run record 24). Release 1.0 stays the
-signed-off design. The changes are these:
+state. That design, laid out with the flow of ``9ff5fcd``, gives ``SIGNOFF
+PASS`` at both levels (run record 25); every own check passes but the
+clock-buffer drop over both levels, 1.70% on VSS against 1.6%. It is not
+tagged, so release 1.0 stays the released design; its figures are in the
+table Current design below. The changes are these:
 
 * After a core reset the reload carries the registers as they stand after the
   release, and an ``UPDATE`` pending at the reset or written in it merges with
@@ -102,6 +100,46 @@ checks on RTL and gates, the order-limit probe, the clock-buffer drop over
 both levels, the IR maps, the clock drivers and the virus load. CI passes 14
 of 14 tests in a fresh clone of ``6743d9c`` with an empty HOME, in 23
 minutes.
+
+Current design
+--------------
+
+.. list-table:: Top RTL ``2bea51b``, engine RTL ``3b2374c``, flow ``9ff5fcd`` (run record 25)
+   :header-rows: 1
+
+   * - target
+     - requirement
+     - measured
+   * - sign-off
+     - ``SIGNOFF PASS`` at both levels
+     - engine 28 groups, top 29 groups
+   * - core clock
+     - 900 MHz at SS, 5% OCV, 33 ps setup uncertainty
+     - engine setup +12.0 ps, top +6.0 ps, extracted
+   * - hold
+     - FF, 8 ps uncertainty
+     - engine +3.9 ps, top +3.9 ps; flat timing +3.9 ps, across the engine
+       boundary +21.8 ps
+   * - clock slew
+     - 60 ps at TT
+     - engine 56.0 ps, top 54.8 ps
+   * - skew at the top's port registers
+     - sign-off's bar, 55.6 ps
+     - 47.0 ps at SS, 36.8 ps at FF
+   * - throughput and latency
+     - at least 4,490 pairs per 1,000 cycles; at most 1,200 cycles
+     - 4,500; 1,015 cycles worst, 789 at the rated load
+   * - die area
+     - engine at most 25,000 um², top at most 183,000 um²
+     - 24,788 um² and 175,277 um²
+   * - power and static IR at the steady-state virus load
+     - 0.6% engine, 1.8% top
+     - engine 63.3 mW, 0.571% and 0.591%; top 391.6 mW, 1.028% and 1.179%
+   * - clock-buffer drop over both levels
+     - 1.6%
+     - 1.52% on VDD, 1.70% on VSS (missed on VSS)
+
+The hand-off manifest of that build is ``runs/25_handoff_manifest.txt``.
 
 Targets and results
 -------------------

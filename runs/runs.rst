@@ -260,3 +260,12 @@ propagated clocks and parasitics extracted by OpenRCX.
      - 0
      - engine 0; top 0 router violations after the ECO stage
      - engine as release 1.0; top not finished
+   * - 25_top_slew_hold (both)
+     - both
+     - the slew stage takes points just outside a macro's edge, buffers the clock of port registers clocked early, and mends hold in a second pass (``9ff5fcd``); ``make signoff`` resumed at the top's slew stage: engine ``SIGNOFF PASS``, top ``SIGNOFF PASS`` (29 groups); clock-buffer sum 1.70% on VSS against 1.6%
+     - engine +12.0, top +6.0
+     - 0
+     - engine +3.9, top +3.9 (flat +3.9)
+     - 0 after both global routings
+     - 0 router violations, drc passes
+     - engine as release 1.0; top die 417.74 x 419.58 um, 4,504 um² of its own cells

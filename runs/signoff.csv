@@ -1,23 +1,25 @@
 name,figure,value
-mlse_cluster,bench_latency_cycles,790
+mlse_cluster,bench_latency_cycles,789
 mlse_cluster,bench_pairs_per_kcycle,4500
-mlse_cluster,cell_area_um2,3842.14
+mlse_cluster,bench_steady_from_ns,1853.7
+mlse_cluster,bench_steady_to_ns,4697.86
+mlse_cluster,cell_area_um2,4503.53
 mlse_cluster,core_area_um2,173473
 mlse_cluster,die_area_um2,175277
-mlse_cluster,excepted_endpoints,2660
+mlse_cluster,excepted_endpoints,2870
 mlse_cluster,exceptions,24
-mlse_cluster,hold_slack_ns,0.005854
+mlse_cluster,hold_slack_ns,0.003931
 mlse_cluster,max_delays_ns,3.611
 mlse_cluster,period_ns,1.111
-mlse_cluster,power_mw,339.065
-mlse_cluster,setup_slack_ns,0.069256
-mlse_cluster,synth_cells,19086
-mlse_cluster,timed_endpoints,22194
-mlse_cluster,wire_length_um,274228
-mlse_engine,bench_latency_cycles,790
+mlse_cluster,power_mw,391.627
+mlse_cluster,setup_slack_ns,0.006024
+mlse_cluster,synth_cells,21606
+mlse_cluster,timed_endpoints,25852
+mlse_cluster,wire_length_um,327894
+mlse_engine,bench_latency_cycles,789
 mlse_engine,bench_pairs_per_kcycle,4500
-mlse_engine,bench_steady_from_ns,1855.92
-mlse_engine,bench_steady_to_ns,4700.09
+mlse_engine,bench_steady_from_ns,1853.7
+mlse_engine,bench_steady_to_ns,4697.86
 mlse_engine,cell_area_um2,7974.98
 mlse_engine,core_area_um2,23409.6
 mlse_engine,die_area_um2,24788.3

@@ -8,7 +8,7 @@ level `mlse_cluster` holds the feed registers, per-lane deskew, the window
 dealer, the collector and an AHB-Lite register slave, and places six copies of
 the hardened 16-state Viterbi engine `mlse_engine`, each with seven SRAMs.
 
-![top, routed (run record 20): six engines, the feed side in the west margin, the collector in the east margin](runs/cluster_final.png)
+![top, routed (run record 25): six engines, the feed side in the west margin, the collector in the east margin](runs/cluster_final.png)
 
 ## Targets and results
 
@@ -17,35 +17,41 @@ record 20). Since then the top's RTL has been repaired (reload after a core
 reset, transfers in a fabric reset, `UPDATE_BUSY` and `APPLYING` in
 `STATUS`, `UPDATE_BUSY` across the reload after a core reset, the status
 word in a core reset, short and flush-ended streams), and both levels count
-virus power over the workload's steady state. The engine of the current
-design gives `SIGNOFF PASS` (run record 24); the top's layout of it is not
-finished, so **the current design is not signed off**. Figures below are
-from run record 20, at release 1.0.
+virus power over the workload's steady state. The current design, top RTL
+`2bea51b` and engine RTL `3b2374c`, laid out with the flow of `9ff5fcd`,
+gives `SIGNOFF PASS` at both levels (run record 25); it is not tagged as a
+release. Figures below are from run record 25.
 
 | target | requirement | measured |
 |---|---|---|
 | core clock, engine | 900 MHz at SS, 5% OCV, 33 ps setup uncertainty | setup +12.0 ps, extracted |
 | hold, engine | FF, 8 ps uncertainty | +3.9 ps |
-| core clock, top | as above | setup +69.3 ps at SS, extracted |
-| hold, top | as above | +5.9 ps at FF after 2 hold buffers in the ECO stage; flat timing across the engine boundary +17.6 ps at FF |
-| clock slew | 60 ps at TT | engine 56.0 ps; top 51.3 ps, none over 60 ps |
-| skew at port registers | sign-off's bar, 55.6 ps at SS | top 38.2 ps at SS, 0 of 143 port registers over |
+| core clock, top | as above | setup +6.0 ps at SS, extracted (`core_reset` to the collector) |
+| hold, top | as above | +3.9 ps at FF after the slew stage's 25 hold cells; flat timing +3.9 ps, across the engine boundary +21.8 ps at FF |
+| clock slew | 60 ps at TT | engine 56.0 ps; top 54.8 ps, none over 60 ps |
+| skew at port registers | sign-off's bar, 55.6 ps at SS | top 47.0 ps at SS, 0 of 143 port registers over |
 | throughput | at least 4,490 pairs per 1,000 cycles with six engines | 4,500 |
-| latency | at most 1,200 cycles at or below the rated load | 1,015 cycles worst (run `slow`), 790 at the rated load |
+| latency | at most 1,200 cycles at or below the rated load | 1,015 cycles worst (run `slow`), 789 at the rated load |
 | engine size | about 30,000 instances, ceiling 60,000 | 55,640 cells synthesized, 63,202 placed cells |
-| top size | about 13,000 instances, ceiling 26,000 | 19,086 cells synthesized (sign-off's size check); 27,981 instances before fill, with taps and buffers |
+| top size | about 13,000 instances, ceiling 26,000 | 20,424 cells by sign-off's size check, buffers and ties aside; 21,606 synthesized |
 | die area | engine at most 25,000 um², top at most 183,000 um² | 24,788 um² and 175,277 um² |
 | SLVT share | at most 32% of instances | engine 1.0%, top 0.1% |
-| top channels | at most 12 um | spine 11.88 um, channels 10.04 um, end margins 11.66 and 11.77 um |
-| static IR | 0.6% engine, 1.8% top at virus power | engine 0.571% (VDD) and 0.590% (VSS), estimate (SRAM power as specified); top 0.903% and 1.035%; clock buffers over both levels 1.37% and 1.53% against 1.6% |
-| scan | chains of one clock, at most 1,500 flops | engine 4 chains of at most 1,358; top 4 clk chains of at most 1,208 and one fclk chain of 176 |
-| coverage | 90% lines and branches | whole cluster 99.83% of lines and 99.59% of branches |
-| mutants | sign-off's draw | 27 of 30 and 16 of 20 control mutants caught |
+| top channels | at most 12 um | spine 11.88 um, channels 10.04 um |
+| static IR | 0.6% engine, 1.8% top at virus power | engine 0.571% (VDD) and 0.591% (VSS), estimate (SRAM power as specified); top 1.028% and 1.179% at 391.6 mW; clock buffers over both levels 1.52% (VDD) and 1.70% (VSS) against 1.6% |
+| scan | chains of one clock, at most 1,500 flops | engine 4 chains of at most 1,358; top 29 chains of at most 1,436, all shifting as traced |
+| coverage | 90% lines and branches | whole cluster 99.83% of lines and 99.39% of branches |
+| mutants | sign-off's draw | 27 of 30 and 17 of 20 control mutants caught |
 
 ## Status
 
 RTL freeze: commit `2bea51b` for the top, `3b2374c` for the engine. Release
 1.0 is described in `doc/release_notes.rst`.
+
+The layout of run record 25 needs no ECO script or metal patch outside the
+flow. The slew stage's wide rule for a slow net, which made the bends of run
+records 22 and 24, stays in `flow/slew_eco.tcl` as the stage's fallback;
+this layout does not use it. At `a5ff4da` the stage, run by `make
+top-slew-eco`, gives `net8788` that rule; at `9ff5fcd` no net takes it.
 
 Closed:
 - both levels `SIGNOFF PASS` at `6743d9c`, built by `make signoff` from an
@@ -102,44 +108,36 @@ Closed:
 - CI: 16 of 16 tests at `a5ff4da` in a fresh clone with an empty HOME, in
   32 minutes
 
+- the top's layout with the frozen RTL of `2bea51b`: `make signoff` (flow
+  of `9ff5fcd`) resumed the build of run record 24 at the top's slew stage,
+  whose new second pass mends the hold that its clock edits move, whose
+  search along a routed path now takes points just outside a macro's edge,
+  and which buffers the clock of port registers clocked early. Both levels
+  give `SIGNOFF PASS` (engine 28 groups, top 29 groups, nothing pending for
+  them) and every own check of the target passes but the clock-buffer sum
+  (run record 25); hand-off manifest in `runs/25_handoff_manifest.txt`
+- CI: 16 of 16 tests at `9ff5fcd` in a fresh clone with an empty HOME, in
+  36 minutes beside the slew stage's routing
+
 Open:
-- the top's layout with the frozen RTL of `2bea51b`: `make signoff` at
-  `a5ff4da` built the engine and took the top through detailed routing (0
-  violations) and the ECO stage (setup +19.1 ps at SS, hold +6.9 ps at FF,
-  extracted). Its slew stage placed one repeater by the search along the
-  routed path and gave `net8788` the wide rule, and was routing when run
-  record 24 was written; the final stage, the hand-off and the sign-off of
-  both levels on this top have not run, so the top is not signed off. The
-  figures of run record 22 below are of the top before the mend
-- the top of run record 22 is not signed off. `make signoff` at `dbe78e7` (run record 22)
-  ran on the build whose slew stage (`flow/slew_eco.tcl`, `make
-  top-slew-eco`) widened three one-sink nets to twice the minimum width on
-  M2 and M3 and three times it on M4 to M7. The engine gives `SIGNOFF PASS`;
-  the top passes 27 groups, clocks and electrical among them, with setup
-  +10.1 ps at SS, hold +1.1 ps at FF and the worst clock pin at 57.1 ps, and
-  gives `SIGNOFF FAIL` on one bend where a widened wire of `net8570` meets a
-  via's pad: 3 rectangle-only violations of the router on M4 and 2 markers of
-  M4.AUX.3 ("M4 may not bend"), both now rows of `signoff/pending`. Runs of
-  the stage with the width widened on M2 and M3 alone, or three times on
-  every layer, left such a bend too (run record 22). The stage now tries
-  such a repeater at points of the net's routed path before it takes the
-  wide rule (`a5ff4da`); in the top's build of run record 24 it placed one
-  of two such repeaters and found no point for the other
 - the clock-buffer drop over both levels at the steady-state virus load:
-  1.52% on VDD and 1.70% on VSS against 1.6% (`make check-clock-ir`, run
-  records 21 and 22); VSS misses at engines 1 and 4, and meeting it needs a
-  change of the top's grid or bump plan. The top's static IR there is 1.028%
-  and 1.179% against 1.8%, its power 391.7 mW
-- the hand-off of the repaired design: `make handoff` ran at `dbe78e7` on
-  the build above, which is not signed off, so it is not released
-- the rows of `signoff/pending`: the bend of the slew stage's wide rule
-  (routing and DRC), the clock-buffer sum on VSS and the engine's share of it
+  1.52% on VDD and 1.70% on VSS against 1.6% (`make check-clock-ir`, run record 25); VSS
+  misses at engine 1, and meeting it needs a change of the top's grid or
+  bump plan. A row of `signoff/pending`
+- the engine's share of the clock-buffer drop is 0.50% and 0.52% against
+  its own target of 0.4%; clock drivers of x6 stand in groups of up to 58
+  within 10 um of an SRAM (physical plan, section Clocks). A row of
+  `signoff/pending`
+- the signed-off design of run record 25 is not tagged as a release; the
+  hand-off of release 1.0 stays `runs/20_handoff_manifest.txt`
+- the slew stage's reports after its own routing read the new extraction
+  into a session that already holds its input's, and do not show the new
+  wires (run record 25); the second pass and the final stage read their
+  extraction in fresh sessions
 - the top's build does not repeat exactly: its detailed placement mirrored 3
   of 23,635 instances otherwise than in run record 19, so its later stages
-  differ slightly (run record 20)
-- clock drivers of x6 stand in groups of up to 58 within 10 um of an SRAM
-  (physical plan, section Clocks); the engine's share of the clock-buffer
-  drop is 0.50% and 0.52% against its own target of 0.4%
+  differ slightly (run record 20); its detailed router stalled on about one
+  thread for 36 to 45 minutes in runs 24 and 25
 - the limits in `doc/release_notes.rst`, section Known limits and listed
   misses, and in `doc/integration.rst`, section Open items
 
@@ -157,14 +155,14 @@ probe (which also holds the throughput goal), each with its bad-input twin, plac
 engine and on the top's netlist, and checks the floorplan and scan targets,
 including a run on a deliberately turned macro that must fail. The goals of
 the sign-off configuration need the layout's die area, so CI leaves that group
-to the sign-off runs. In a fresh clone of commit `a5ff4da`, with an empty HOME,
-its 16 tests passed in 32 minutes.
+to the sign-off runs. In a fresh clone of commit `9ff5fcd`, with an empty HOME,
+its 16 tests passed in 36 minutes.
 
 | make target | what it builds |
 |---|---|
 | `engine-synth` to `engine-place`, `engine-cts`, `engine-grt`, `engine-route`, `engine-final` | engine stages, to the GDS |
 | `engine-views` | the engine's LEF and Liberty for each corner, one corner a session, from its final layout (`VIEW_STAGE=3_place` for a quick start of the top) |
-| `top-synth` to `top-place`, `top-cts`, `top-grt`, `top-route`, `top-slew-eco`, `top-final` | top stages, with the engines as hardened blocks; `top-slew-eco` mends slews on the routed top |
+| `top-synth` to `top-place`, `top-cts`, `top-grt`, `top-route`, `top-slew-eco`, `top-final` | top stages, with the engines as hardened blocks; `top-slew-eco` mends slews and early port registers' clocks on the routed top, then the hold that it moved |
 | `handoff`, `handoff-bad` | GDS, LEF, Liberty and SPEF (SS, TT, FF), netlist, stand-alone SDC of both modes, engine pin table and manifest in `build/handoff`, each view read back; the twin breaks each view once |
 | `signoff` | everything above from a clean checkout, the sign-off command on both levels and every own check; takes hours |
 | `check-floorplan`, `check-floorplan-bad` | floorplan and scan targets of the placed engine, chains traced port to port |
