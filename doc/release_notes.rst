@@ -218,6 +218,15 @@ Known limits and listed misses
      - the engine's share of the clock-buffer drop is 0.47% and 0.49%
        against its own target of 0.4%, with the sum at 1.53% of 1.6%; x6
        drivers stand in groups of up to 58 within 10 um of one SRAM
+   * - clock-buffer drop of the current design
+     - 1.52% on VDD and 1.70% on VSS over both levels at the steady-state
+       virus load, against 1.6%, at engine 1 (run record 25); the engine's
+       share is 0.50% and 0.52% against 0.4%. Both stand in
+       ``signoff/pending``
+   * - slew stage's own reports
+     - after its own routing the stage's reports do not show the new wires;
+       the final stage's and sign-off's figures are the layout's (run
+       record 25)
    * - ``scan_en``
      - sign-off holds it constant in each mode, and flat timing does not time
        it to the scan flops' SE pins; the 10 ns before a clock edge in the

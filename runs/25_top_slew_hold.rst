@@ -42,7 +42,8 @@ Causes:
   (11.66, 5.13) to (136.40, 203.85) um, and up the channel to ``wire8788``.
   The search along its path took only points outside the macros, and all
   points near the middle lay 1 to 2 um inside that edge, so the net took the
-  wide rule, whose wire bent on M5 where it met a via's pad.
+  wide rule, and its wires made a bend on M5 at (136.85, 56.31) um, beside
+  ``wire8788``'s input. The layout at that point was not read further.
 - port skew: the clock balance step bounds only port registers clocked late.
   The reset synchronizer's last stage, ``core_reset``, is clocked early;
   the slew stage's own extraction of its input read it 42.2 ps before the
@@ -82,7 +83,7 @@ the south edge of engine 0, so no net took the wide rule. 47 cells placed,
 after 2,770, 245, 129, 199 and 3 in 48 minutes.
 
 The second pass, extracted afresh: setup +6.0 ps at SS (``core_reset`` to the
-collector's ``area_return[2]``, 29.9 ps before its clock buffer) and hold
+collector's ``area_return[2]``, which had 29.9 ps before ``core_reset``'s clock buffer) and hold
 -5.5 ps at FF (the feed FIFO's shift path of run record 24). 25 endpoints
 within their margin took one ``HB4xp67_ASAP7_75t_R`` each, the only hold
 cell with an instance to measure (37.5 ps at FF, 117.0 ps setup cost at SS),
@@ -117,7 +118,7 @@ TT with none over 60 ps, port-register skew 47.0 ps at SS against 55.6 ps
 1.179% (VSS) against 1.8%, 391.6 mW at TT, 20,424 cells against 39,000,
 throughput 4,500 pairs per 1,000 cycles, worst latency 1,015 cycles, die
 175,277 um². The deck ran on 353 of the die's 1,764 windows. The two pending
-rows of run record 22's bend were removed before the run.
+rows of run record 22's bend were removed before the top's run.
 
 .. code-block:: text
 
